@@ -8,11 +8,12 @@ SIGNOFF_OUT    := build/signoff
 THREADS        ?= 8
 SYNTH_NETLIST   = build/flow/orfs/results/ihp-sg13g2/gorse_pxb/base/1_2_yosys.v
 
-.PHONY: all model bench mutants coverage place early check-floorplan xcheck ci clean
+.PHONY: all model bench mutants coverage place early check-floorplan xcheck layout signoff own-checks ci clean
 
 all: place
 
 include flow/Makefile
+include scripts/layout.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -45,6 +46,30 @@ early: flow-place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/early --early $(PLACE_ODB)
 
 check-floorplan: flow-check
+
+# ----------------------------------------------------------------------------
+# Layout to GDS and sign-off
+# ----------------------------------------------------------------------------
+FINAL_NETLIST  = build/flow/final.v
+SCAN_CHAINS    = build/flow/scan_chains.txt
+
+layout: flow-gds
+
+# The command runs whole, then every own check runs even when one before it
+# failed, and the target fails if any did.
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS) || status=1; \
+	scripts/bist_sim.sh $(FINAL_NETLIST) || status=1; \
+	scripts/xcheck.sh $(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -742,6 +742,11 @@ changes, at the same edge that makes ``lnk_tx_clk``, whose own mux has constant 
 launching flip-flops into the mux keep the default checks against the next edge, which hold the data
 still for half a period around the select's change.
 
+During scan shift the select is held low by ``scan_en``, so each transmit pad shows ``fall_data`` alone,
+launched on the rising edge, and ``lnk_tx_clk`` stays low. A falling-edge launch would reach the pad
+20 ns into the 40 ns shift cycle, past the tester's 16 ns strobe. In functional and BIST modes
+``scan_en`` is low, and the select is ``lnk_rx_clk`` through one gate in every ``ddr_out``, clock included.
+
 10.5 Crossings
 --------------
 

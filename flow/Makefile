@@ -36,11 +36,14 @@ PDN_ODB           = $(FLOW_BUILD)/pdn.odb
 PLACE_ODB         = $(FLOW_BUILD)/place.odb
 CTS_ODB           = $(FLOW_BUILD)/cts.odb
 GROUTE_ODB        = $(FLOW_BUILD)/groute.odb
+ROUTE_ODB         = $(FLOW_BUILD)/route.odb
+FINAL_ODB         = $(FLOW_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-check flow-cases \
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-final \
+        flow-check flow-cases \
         flow-congestion flow-image flow-pads-doc flow-clean FORCE
 
 flow-synth:     $(SYNTH_ODB)
@@ -50,6 +53,8 @@ flow-pdn:       $(PDN_ODB)
 flow-place:     $(PLACE_ODB)
 flow-cts:       $(CTS_ODB)
 flow-groute:    $(GROUTE_ODB)
+flow-route:     $(ROUTE_ODB)
+flow-final:     $(FINAL_ODB)
 
 flow-congestion: $(FLOW_BUILD)/reports/congestion_summary.rpt
 
@@ -98,9 +103,11 @@ $(FLOW_BUILD)/synth.inputs:     $(FLOW_RTL) $(FLOW_DESIGN_JSON) $(FLOW_ROOT)/flo
 $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pads.tcl
 $(FLOW_BUILD)/scan.inputs:      $(FLOORPLAN_ODB) $(FLOW_COMMON) $(FLOW_SCAN_TCL)
 $(FLOW_BUILD)/pdn.inputs:       $(SCAN_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/pdn.tcl
-$(FLOW_BUILD)/place.inputs:     $(PDN_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/stitch.tcl
+$(FLOW_BUILD)/place.inputs:     $(PDN_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/stitch.tcl $(FLOW_ROOT)/flow/spares.tcl
 $(FLOW_BUILD)/cts.inputs:       $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/cts.tcl
 $(FLOW_BUILD)/groute.inputs:    $(CTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/groute.tcl
+$(FLOW_BUILD)/route.inputs:     $(GROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/route.tcl
+$(FLOW_BUILD)/final.inputs:     $(ROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl
 $(FLOW_BUILD)/congestion.inputs: $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/congestion.tcl
 $(FLOW_BUILD)/image.inputs:     $(PLACE_ODB) $(FLOW_ROOT)/flow/image.py
 
@@ -152,6 +159,12 @@ $(CTS_ODB): $(FLOW_BUILD)/cts.inputs
 
 $(GROUTE_ODB): $(FLOW_BUILD)/groute.inputs
 	$(call flow_stage,groute,$(CTS_ODB),flow/groute.tcl)
+
+$(ROUTE_ODB): $(FLOW_BUILD)/route.inputs
+	$(call flow_stage,route,$(GROUTE_ODB),flow/route.tcl)
+
+$(FINAL_ODB): $(FLOW_BUILD)/final.inputs
+	$(call flow_stage,final,$(ROUTE_ODB),flow/final.tcl)
 
 # ----------------------------------------------------------------------------
 # Reports that write no database

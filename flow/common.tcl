@@ -71,11 +71,17 @@ proc cell_areas {} {
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set banks [expr {$banks + $area}]
-        } elseif {[$master isCore]} {
+        } elseif {[$master isCore] && ![is_filler $master]} {
             set cells [expr {$cells + $area}]
         }
     }
     return [list $cells $banks]
+}
+
+# Decap and filler cells, which the utilization leaves out
+proc is_filler {master} {
+    global filler_masters
+    return [expr {[lsearch -exact $filler_masters [$master getName]] >= 0}]
 }
 
 proc snap_up {value grid} {
@@ -104,6 +110,33 @@ proc find_banks {} {
         dict set banks $bank $inst
     }
     return $banks
+}
+
+# Row M's gaps narrower than a channel: between the core edges and the
+# banks, and between the banks of a pair. They hold no cells.
+proc row_m_gaps {} {
+    global bank_plan min_channel
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set banks [find_banks]
+    set edges [list [$core xMin]]
+    set y0 {}
+    set y1 {}
+    foreach bank [dict keys $bank_plan] {
+        if {[dict get $bank_plan $bank row] ne "M"} continue
+        set box [[dict get $banks $bank] getBBox]
+        lappend edges [$box xMin] [$box xMax]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+    }
+    lappend edges [$core xMax]
+    set gaps {}
+    foreach {x0 x1} [lsort -integer $edges] {
+        if {$x1 > $x0 && [microns [expr {$x1 - $x0}]] < $min_channel} {
+            lappend gaps [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+        }
+    }
+    return $gaps
 }
 
 # The pad instance of a pad list entry: a signal pad by the port net on its pad
@@ -291,6 +324,17 @@ proc require {item problems} {
 # loops and clock faults. The pin that a generated clock is defined on ends
 # no data path, so it is allowed to stand unconstrained, and so may scan data
 # pins that are still open before the chains are stitched.
+# A spare register's clock pin is tied low, so it is never clocked.
+proc tied_clock {pin_name} {
+    global spare_tie_cell
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver $net]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $spare_tie_cell}]
+}
+
 proc check_timing_setup {{chains stitched}} {
     set clock_pins {}
     foreach clock [all_clocks] {
@@ -312,6 +356,7 @@ proc check_timing_setup {{chains stitched}} {
                 if {$category in {"unconstrained endpoint" "output without budget"} && $object in $clock_pins} continue
                 if {$chains eq "unstitched" && [string match */SCD $object]
                     && [[sta::sta_to_db_pin [get_pins $object]] getNet] eq "NULL"} continue
+                if {$category eq "unclocked register" && [tied_clock $object]} continue
                 lappend problems "$category: $object"
             }
         }

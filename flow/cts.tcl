@@ -10,6 +10,23 @@ set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
+# Bank clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts the banks on the clock-gate tree with clusters a
+# millimetre wide. Their clock pins leave the tree here and join the net of
+# their own capture gate afterwards, so that each bank is clocked one gate and
+# one leaf level ahead of its read-data registers, which the read path needs.
+set block [ord::get_db_block]
+set bank_pins {}
+dict for {bank inst} [find_banks] {
+    foreach pin $bank_clock_pins {
+        set iterm [$inst findITerm $pin]
+        lappend bank_pins $bank $iterm
+        $iterm disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # Each inverter of the link's falling-edge clock is copied next to its
@@ -17,17 +34,28 @@ set_dont_use $dont_use_cells
 repair_clock_inverters
 
 # The tree's non-default rules stop repair_timing with ODB-0445, so the
-# trees route on default rules.
+# trees route on default rules. Clock gates are clustered in groups small
+# enough to take the two bank pins later within the fanout limit of 8.
 clock_tree_synthesis \
-    -buf_list                      $cts_buffers \
-    -root_buf                      $cts_root_buffer \
+    -buf_list                       $cts_buffers \
+    -root_buf                       $cts_root_buffer \
     -sink_clustering_enable \
-    -sink_clustering_size          $cts_cluster_size \
-    -sink_clustering_max_diameter  $cts_cluster_diameter \
-    -distance_between_buffers      $cts_buffer_distance \
+    -sink_clustering_size           $cts_cluster_size \
+    -sink_clustering_max_diameter   $cts_cluster_diameter \
+    -macro_clustering_size          $cts_gate_cluster_size \
+    -macro_clustering_max_diameter  $cts_gate_cluster_diameter \
+    -distance_between_buffers       $cts_buffer_distance \
+    -balance_levels \
     -repair_clock_nets \
-    -apply_ndr                     none
+    -apply_ndr                      none
 
+foreach {bank iterm} $bank_pins {
+    set gate [$block findInst u_core.u_buf_mgr.u_bank_${bank}.u_capture_gate.u_icg]
+    if {$gate eq "NULL"} {
+        error "capture gate of bank $bank not found"
+    }
+    $iterm connect [[$gate findITerm CLK] getNet]
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -233,6 +233,14 @@ foreach row {S N} {
     }
 }
 
+# Row M's narrow gaps carry the wires between the channels that do not pass
+# through the spine, so their mouths on both channels stay free too.
+foreach gap [row_m_gaps] {
+    lassign $gap x0 y0 x1 y1
+    create_blockage -region [list $x0 [expr {$y0 - $mouth_depth}] $x1 $y0] -soft
+    create_blockage -region [list $x0 $y1 $x1 [expr {$y1 + $mouth_depth}]] -soft
+}
+
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # groute.tcl
-# Global route and its timing
+# Global route, repair on its parasitics, antennas
 # ============================================================================
 
 source flow/common.tcl
@@ -11,6 +11,7 @@ set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -23,16 +24,43 @@ file delete $congestion_file
 global_route -congestion_iterations $groute_iterations -allow_congestion \
     -congestion_report_file $congestion_file
 
-set overflow 0
-set hot_spots 0
-if {[file exists $congestion_file]} {
-    set file [open $congestion_file]
-    foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $file]] {
-        incr overflow $count
-        incr hot_spots
-    }
-    close $file
-}
+estimate_parasitics -global_routing
+report_slack_by_clock groute_timing_before_repair.rpt "global route parasitics before repair, propagated clocks, 5% derates" {max min}
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# Moved and new cells are routed again incrementally after each step. The
+# forwarded clock is left out of setup repair, as in the clock-tree stage.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file groute_congestion_design.rpt]
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_false_path -to [get_clocks lnk_tx_clk]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -to [get_clocks lnk_tx_clk]
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file groute_congestion_timing.rpt]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file [report_file groute_antennas.rpt]
+
+# ----------------------------------------------------------------------------
+# Decap and filler
+# ----------------------------------------------------------------------------
+# Decap cells go in before detailed routing, where they stay clean on
+# Metal1. The widest that fits each row gap comes first, so every gap that
+# holds a decap gets one.
+filler_placement $filler_masters
+check_placement -verbose
 
 global_connect
 check_supplies
@@ -41,6 +69,17 @@ save_stage
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+set overflow 0
+set hot_spots 0
+foreach file [glob -nocomplain [report_file groute_congestion*.rpt]] {
+    set channel [open $file]
+    foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+        incr overflow $count
+        incr hot_spots
+    }
+    close $channel
+}
+
 estimate_parasitics -global_routing
 report_slack_by_clock groute_timing.rpt "global route parasitics, propagated clocks, 5% derates" {max min}
 report_worst_paths groute_core_paths.rpt core_clk

@@ -152,6 +152,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Routing blockages over the banks
+# ----------------------------------------------------------------------------
+# The banks' own obstructions leave gaps on Metal2 to Metal4, which global
+# routing takes as capacity and overfills. Signals cross Row M only through
+# the spine and the gaps, and never over a bank on Metal5, so each bank is
+# blocked on every signal layer, less a margin at its pin edge.
+set tech [[ord::get_db] getTech]
+set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+set pin_margin [expr {round($bank_pin_margin * $dbu)}]
+set pin_edge   [master_pin_edge [[ord::get_db] findMaster $sram_master]]
+dict for {bank inst} [find_banks] {
+    set box [$inst getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {([$inst getOrient] eq "R0") == ($pin_edge eq "south")} {
+        incr y0 $pin_margin
+    } else {
+        incr y1 -$pin_margin
+    }
+    foreach layer $bank_blocked_layers {
+        odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 foreach net {VDD VSS} {

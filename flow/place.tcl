@@ -60,6 +60,10 @@ set_false_path -to [get_clocks lnk_tx_clk]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_path_exceptions -to [get_clocks lnk_tx_clk]
 
+# ----------------------------------------------------------------------------
+# Spare cells and legalization
+# ----------------------------------------------------------------------------
+source flow/spares.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -74,10 +74,12 @@ set bank_gap                90.0
 set centre_gap              180.0
 
 # Row M: two pairs with the spine between them, clear of the core edges so
-# that wires between the channels also pass at both ends
-set pair_gap                20.0
+# that wires between the channels also pass at both ends. The gaps inside
+# and beside each pair carry the wires between the channels that the spine
+# is too far away for (run r06).
+set pair_gap                100.0
 set spine_width             300.0
-set end_gap                 40.0
+set end_gap                 60.0
 
 # Channels hold the logic; below this height the core is grown
 set min_channel             200.0
@@ -103,6 +105,8 @@ set pad_strap_width         30.0
 set bank_strap_layer        Metal5
 set bank_strap_width        2.2
 set bank_strap_pitch        15.0
+set bank_blocked_layers     {Metal2 Metal3 Metal4 Metal5}
+set bank_pin_margin         1.0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -147,6 +151,26 @@ set dont_use_cells {
     sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 }
 
+# Spare groups: gates and scan flip-flops with inputs tied low. The grid's
+# diagonal half-pitch stays inside the reach.
+set spare_reach             140.0
+set spare_pitch_x           180.0
+set spare_pitch_y           150.0
+set spare_tie_cell          sg13g2_tielo
+set spare_tie_pin           sg13g2_tielo/L_LO
+set spare_cells {
+    sg13g2_nand2_1    nand2a
+    sg13g2_nand2_1    nand2b
+    sg13g2_nor2_1     nor2a
+    sg13g2_nor2_1     nor2b
+    sg13g2_inv_2      inva
+    sg13g2_inv_2      invb
+    sg13g2_mux2_1     mux
+    sg13g2_buf_4      buf
+    sg13g2_sdfrbpq_1  flopa
+    sg13g2_sdfrbpq_1  flopb
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -156,7 +180,10 @@ set cts_buffers             {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer         sg13g2_buf_16
 set cts_cluster_size        8
 set cts_cluster_diameter    60
+set cts_gate_cluster_size   6
+set cts_gate_cluster_diameter 100
 set cts_buffer_distance     100
+set bank_clock_pins         {A_CLK A_BIST_CLK}
 set hold_margin             0.05
 set hold_corner             fast_1p32V_m40C
 
@@ -176,3 +203,18 @@ set layer_adjustments {
     Metal4 0.15
     Metal5 0.15
 }
+
+# Antenna repair after global route, with a margin on the ratio
+set antenna_iterations      5
+set antenna_margin          10
+
+# Decap and filler, widest first
+set filler_masters {
+    sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_iterations        64
+set antenna_rounds          2

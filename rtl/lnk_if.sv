@@ -426,6 +426,7 @@ module lnk_if
   for (genvar i = 0; i < 8; i++) begin : gen_tx_data
     ddr_out u_ddr (
       .clk       (clk),
+      .scan_en   (scan_en),
       .rise_data (tx_rise_data[i]),
       .fall_data (tx_fall_data[i]),
       .out       (tx_data[i])
@@ -434,6 +435,7 @@ module lnk_if
 
   ddr_out u_ddr_frame (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rise_data (tx_rise_frame),
     .fall_data (tx_fall_frame),
     .out       (tx_frame)
@@ -442,6 +444,7 @@ module lnk_if
   // forwarded clock through the same cell and pad type as the data
   ddr_out u_ddr_clk (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rise_data (1'b1),
     .fall_data (1'b0),
     .out       (tx_clk)

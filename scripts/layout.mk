@@ -1,0 +1,70 @@
+# ============================================================================
+# layout.mk
+# Own checks of the final layout and their bad inputs
+# ============================================================================
+
+LAYOUT_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_OUT       ?= $(LAYOUT_ROOT)/build/layout_checks
+LAYOUT_DB        ?= $(LAYOUT_ROOT)/build/flow/final.odb
+LAYOUT_CORNERS   ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LAYOUT_SPEF      ?= $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_ROOT)/build/flow/final_$(corner).spef)
+LAYOUT_IR        ?= $(LAYOUT_ROOT)/build/signoff/gorse_pxb/ir
+LAYOUT_THREADS   ?= 4
+FLOW_BUILD       ?= $(LAYOUT_ROOT)/build/flow
+OPENROAD         ?= openroad
+
+LAYOUT_DEF        = $(LAYOUT_OUT)/$(basename $(notdir $(LAYOUT_DB))).def
+LAYOUT_LEF_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+LAYOUT_CELL_LEFS  = $(addprefix $(LAYOUT_LEF_DIR)/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
+                    RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+LAYOUT_CASES     := $(sort $(wildcard $(LAYOUT_ROOT)/tests/cases/layout/*.tcl $(LAYOUT_ROOT)/tests/cases/layout/*.sh))
+
+LAYOUT_ENV        = FLOW_BUILD=$(FLOW_BUILD) LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CORNERS="$(LAYOUT_CORNERS)" \
+                    LAYOUT_SPEF="$(LAYOUT_SPEF)" LAYOUT_THREADS=$(LAYOUT_THREADS)
+LAYOUT_CHECK      = $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) scripts/check_layout.tcl
+LAYOUT_DENSITY    = python3 scripts/current_density.py --cell-lef $(LAYOUT_CELL_LEFS) -- \
+                    $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_DEF)
+
+.PHONY: layout-checks layout-cases
+
+# ----------------------------------------------------------------------------
+# Supply shapes for the current density check
+# ----------------------------------------------------------------------------
+$(LAYOUT_DEF): $(LAYOUT_DB)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_def %s\n' $< $@ | $(OPENROAD) -no_init -exit > $(LAYOUT_OUT)/write_def.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Both checks run, and either one failing fails the target.
+layout-checks: $(LAYOUT_DEF)
+	@cd $(LAYOUT_ROOT) && status=0; \
+	$(LAYOUT_ENV) $(LAYOUT_CHECK) > $(LAYOUT_OUT)/check_layout.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)  |^Error' $(LAYOUT_OUT)/check_layout.log; \
+	$(LAYOUT_DENSITY) $(LAYOUT_IR) > $(LAYOUT_OUT)/current_density.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)  |Error' $(LAYOUT_OUT)/current_density.log; \
+	echo "logs in $(LAYOUT_OUT)"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# A Tcl case alters the layout or an input of check_layout.tcl and passes
+# only if the check of its name prefix fails (spares_*.tcl: spares). A shell
+# case runs its own check on the layout's DEF and judges the outcome itself.
+layout-cases: $(LAYOUT_DEF)
+	@mkdir -p $(LAYOUT_OUT)/cases
+	@cd $(LAYOUT_ROOT) && missed=0; for case in $(patsubst $(LAYOUT_ROOT)/%,%,$(LAYOUT_CASES)); do \
+	    name=$$(basename $${case%.*}); \
+	    log=$(LAYOUT_OUT)/cases/$$name.log; \
+	    if [ "$${case##*.}" = sh ]; then \
+	        stop=$$($$case $(LAYOUT_DEF) $(LAYOUT_OUT)/cases/$$name > $$log 2>&1 && grep -m1 '^FAIL  ' $$log); \
+	    else \
+	        $(LAYOUT_ENV) LAYOUT_CASE=$$case $(LAYOUT_CHECK) > $$log 2>&1; \
+	        stop=$$(grep -q '^Error: .*layout check failed' $$log && grep -m1 "^FAIL  $${name%%_*}:" $$log); \
+	    fi; \
+	    if [ -z "$$stop" ]; then echo "layout case $$name: not stopped by its check (see $$log)"; missed=1; \
+	    else echo "layout case $$name: $$stop"; fi; \
+	done; \
+	exit $$missed
