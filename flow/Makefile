@@ -37,13 +37,15 @@ PLACE_ODB         = $(FLOW_BUILD)/place.odb
 CTS_ODB           = $(FLOW_BUILD)/cts.odb
 GROUTE_ODB        = $(FLOW_BUILD)/groute.odb
 ROUTE_ODB         = $(FLOW_BUILD)/route.odb
+ROUTE_SPEF        = $(FLOW_BUILD)/route.spef
+ECO_ODB           = $(FLOW_BUILD)/eco.odb
 FINAL_ODB         = $(FLOW_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-final \
-        flow-check flow-cases \
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-eco flow-final \
+        flow-check flow-cases flow-final-image \
         flow-congestion flow-image flow-pads-doc flow-clean FORCE
 
 flow-synth:     $(SYNTH_ODB)
@@ -54,11 +56,13 @@ flow-place:     $(PLACE_ODB)
 flow-cts:       $(CTS_ODB)
 flow-groute:    $(GROUTE_ODB)
 flow-route:     $(ROUTE_ODB)
+flow-eco:       $(ECO_ODB)
 flow-final:     $(FINAL_ODB)
 
 flow-congestion: $(FLOW_BUILD)/reports/congestion_summary.rpt
 
 flow-image: $(FLOW_BUILD)/place.png
+flow-final-image: $(FLOW_BUILD)/final.png
 
 flow-pads-doc:
 	cd $(FLOW_ROOT) && tclsh flow/pad_table.tcl
@@ -107,7 +111,9 @@ $(FLOW_BUILD)/place.inputs:     $(PDN_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/plac
 $(FLOW_BUILD)/cts.inputs:       $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/cts.tcl
 $(FLOW_BUILD)/groute.inputs:    $(CTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/groute.tcl
 $(FLOW_BUILD)/route.inputs:     $(GROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/route.tcl
-$(FLOW_BUILD)/final.inputs:     $(ROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl
+$(FLOW_BUILD)/extract.inputs:   $(ROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
+$(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/antenna.tcl
+$(FLOW_BUILD)/final.inputs:     $(ECO_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl
 $(FLOW_BUILD)/congestion.inputs: $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/congestion.tcl
 $(FLOW_BUILD)/image.inputs:     $(PLACE_ODB) $(FLOW_ROOT)/flow/image.py
 
@@ -163,8 +169,14 @@ $(GROUTE_ODB): $(FLOW_BUILD)/groute.inputs
 $(ROUTE_ODB): $(FLOW_BUILD)/route.inputs
 	$(call flow_stage,route,$(GROUTE_ODB),flow/route.tcl)
 
+$(ROUTE_SPEF): $(FLOW_BUILD)/extract.inputs
+	$(call flow_stage,extract,$(ROUTE_ODB),flow/extract.tcl)
+
+$(ECO_ODB): $(FLOW_BUILD)/eco.inputs
+	$(call flow_stage,eco,$(ROUTE_ODB),flow/eco.tcl)
+
 $(FINAL_ODB): $(FLOW_BUILD)/final.inputs
-	$(call flow_stage,final,$(ROUTE_ODB),flow/final.tcl)
+	$(call flow_stage,final,$(ECO_ODB),flow/final.tcl)
 
 # ----------------------------------------------------------------------------
 # Reports that write no database
@@ -177,3 +189,16 @@ $(FLOW_BUILD)/reports/congestion_summary.rpt: $(FLOW_BUILD)/congestion.inputs
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/image.inputs
 	printf 'read_db %s\nwrite_def %s\n' $(PLACE_ODB) $(FLOW_BUILD)/place.def | $(OPENROAD) -no_init > /dev/null
 	cd $(FLOW_ROOT) && FLOW_DEF=$(FLOW_BUILD)/place.def FLOW_PNG=$@ $(KLAYOUT) -zz -r flow/image.py > /dev/null 2>&1
+
+# The routed picture comes from the DEF that the final stage writes.
+$(FLOW_BUILD)/final.inputs.png: $(FINAL_ODB) $(FLOW_ROOT)/flow/image.py
+	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_BUILD)/final.def flow/image.py) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.inputs.png
+	cd $(FLOW_ROOT) && FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_PNG=$@ $(KLAYOUT) -zz -r flow/image.py > /dev/null 2>&1
+
+# ----------------------------------------------------------------------------
+# GDS, seal ring and fill
+# ----------------------------------------------------------------------------
+include $(FLOW_ROOT)/flow/gds.mk

@@ -21,12 +21,8 @@ detailed_route {*}$route_args -output_drc [report_file route_drc.rpt]
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# Each round of diodes is followed by a route of the changed nets.
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    if {![check_antennas -report_file [report_file route_antennas_$round.rpt]]} break
-    repair_antennas
-    detailed_route {*}$route_args -output_drc [report_file route_drc_$round.rpt]
-}
+set antenna_stage route
+source flow/antenna.tcl
 check_antennas -report_file [report_file route_antennas.rpt]
 
 global_connect
