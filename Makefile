@@ -14,6 +14,7 @@ all: place
 
 include flow/Makefile
 include scripts/layout.mk
+include scripts/bist.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -28,12 +28,19 @@ lengths=$(awk '$1 == "chain" { printf "+length%s=%s ", $2, $4; chain = $2; first
                { first = 0 }' "$chains")
 test "$(echo "$lengths" | tr ' ' '\n' | grep -c '^+length')" -eq 8 || { echo "SCAN FAIL expected 8 chains in $chains"; exit 1; }
 
+# Bond pads are layout cells with no model: an empty module stands in.
+stubs="$out/layout_cells.v"
+: > "$stubs"
+for cell in $(grep -o "^ *bondpad_[A-Za-z0-9_]* " "$netlist" | sort -u); do
+    printf 'module %s (input pad);\nendmodule\n' "$cell" >> "$stubs"
+done
+
 iverilog -g2012 -gno-specify -DFUNCTIONAL -s scan_shift_tb -o "$out/scan_shift.vvp" \
     tests/scan/scan_shift_tb.sv "$netlist" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$out/sg13g2_stdcell.v" \
     "$kit/sg13g2_io/verilog/sg13g2_io.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$stubs" \
     > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; echo "SCAN FAIL compile"; exit 1; }
 
 # shellcheck disable=SC2086

@@ -22,12 +22,19 @@ grep -q "buf #0.05 (Q, int_fwire_IQ)" "$out/sg13g2_stdcell.v" || { echo "cell mo
 
 # Specify blocks are left out: the kit's use edge paths that Icarus refuses,
 # and the check is about values, not delays.
+# Bond pads are layout cells with no model: an empty module stands in.
+stubs="$out/layout_cells.v"
+: > "$stubs"
+for cell in $(grep -o "^ *bondpad_[A-Za-z0-9_]* " "$netlist" | sort -u); do
+    printf 'module %s (input pad);\nendmodule\n' "$cell" >> "$stubs"
+done
+
 iverilog -g2012 -gno-specify -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" \
     tests/xcheck/xcheck_tb.sv "$netlist" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$out/sg13g2_stdcell.v" \
     "$kit/sg13g2_io/verilog/sg13g2_io.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$stubs" \
     > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; echo "XCHECK FAIL compile"; exit 1; }
 
 vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
