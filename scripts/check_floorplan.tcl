@@ -376,6 +376,18 @@ foreach clock {core_clk pcix_clk lnk_rx_clk} {
     }
 }
 
+# A spare register, whose clock pin is tied low, is never clocked and is in
+# no chain.
+proc spare_register {inst} {
+    global spare_tie_cell
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver [$clock getNet]]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $spare_tie_cell}]
+}
+
 # Scan enable: the test-mode gate of the scan enable pad, on every register
 # and clock gate
 proc input_cone {net depth} {
@@ -411,6 +423,7 @@ set gates 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCE] eq "NULL" || [$master isBlock]} continue
+    if {[spare_register $inst]} continue
     set enable [[$inst findITerm SCE] getNet]
     if {$enable eq "NULL" || [source_net $enable] ne $scan_enable} {
         lappend problems "[plain_name [$inst getName]] does not take $scan_enable_net as its scan enable"
@@ -508,6 +521,7 @@ dict for {chain clock} $scan_chains {
 }
 
 foreach inst $flops {
+    if {[spare_register $inst]} continue
     if {[lsearch -exact $plain [plain_name [$inst getName]]] < 0 && ![dict exists $on_chain $inst]} {
         lappend problems "[plain_name [$inst getName]] is on no chain"
     }
