@@ -54,7 +54,7 @@ it.
 | R4   | The link cannot refuse a       | serious  | ``rst_n`` holds ``lnk_if`` in | ``test=bist``,                  |
 |      | credited TLP. During BIST      |          | reset and the link restarts   | ``test=reset_core``, gate-level |
 |      | (43.7 us) or a core reset the  |          | from its initial credit       | BIST simulation on the final    |
-|      | companion can send up to 8 KB  |          | exchange. BIST starts only    | netlist (planned)               |
+|      | companion can send up to 8 KB  |          | exchange. BIST starts only    | netlist (r06)                   |
 |      | of posted writes that nothing  |          | while the link-disable bit    |                                 |
 |      | can hold, and the credit       |          | holds the link down, and      |                                 |
 |      | counts diverge after the reset |          | memory transactions are       |                                 |

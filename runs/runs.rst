@@ -33,9 +33,17 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | (scan, repair,    |         |          |        |          |     | utilization 0.581    |
 |     |                           |          | ideal clocks)     |         |          |        |          |     |                      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r06 | `r06_first_route`_        | b8f5c14  | GDS, whole        | -1.57   | \-       | -0.075 | 0        | 59  | die 9,340,308 um2,   |
+|     |                           | 90a6624  | sign-off (FAIL)   |         |          |        |          |     | utilization 0.636    |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r07 | `r07_eco`_                | 90a6624  | GDS after ECO,    | -1.044  | \-       | -0.027 | 0        | \-  | 1.498 mm2 cells      |
+|     |                           |          | partial sign-off  |         |          |        |          |     |                      |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
 .. _r03_clock_tree_groute: r03_clock_tree_groute.rst
 .. _r04_bench_mutants: r04_bench_mutants.rst
 .. _r05_ci: r05_ci.rst
+.. _r06_first_route: r06_first_route.rst
+.. _r07_eco: r07_eco.rst

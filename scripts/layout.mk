@@ -24,6 +24,7 @@ LAYOUT_ENV        = FLOW_BUILD=$(FLOW_BUILD) LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CORNE
 LAYOUT_CHECK      = $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) scripts/check_layout.tcl
 LAYOUT_DENSITY    = python3 scripts/current_density.py --cell-lef $(LAYOUT_CELL_LEFS) -- \
                     $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_DEF)
+LAYOUT_TOP_LAYER  = python3 scripts/check_top_layer.py $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_DEF)
 
 .PHONY: layout-checks layout-cases
 
@@ -37,13 +38,17 @@ $(LAYOUT_DEF): $(LAYOUT_DB)
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# Both checks run, and either one failing fails the target.
+# Every check runs, and any one failing fails the target. The top-layer check
+# stands in for sign-off's routing top-layer item, which counts the bond
+# pads' own pins on TopMetal2.
 layout-checks: $(LAYOUT_DEF)
 	@cd $(LAYOUT_ROOT) && status=0; \
 	$(LAYOUT_ENV) $(LAYOUT_CHECK) > $(LAYOUT_OUT)/check_layout.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)  |^Error' $(LAYOUT_OUT)/check_layout.log; \
 	$(LAYOUT_DENSITY) $(LAYOUT_IR) > $(LAYOUT_OUT)/current_density.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)  |Error' $(LAYOUT_OUT)/current_density.log; \
+	$(LAYOUT_TOP_LAYER) > $(LAYOUT_OUT)/check_top_layer.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)  |Error' $(LAYOUT_OUT)/check_top_layer.log; \
 	echo "logs in $(LAYOUT_OUT)"; \
 	exit $$status
 
