@@ -284,10 +284,33 @@ with open(metal_rules) as rules_file:
 # ----------------------------------------------------------------------------
 # Fill as shapes of the top cell
 # ----------------------------------------------------------------------------
-print(f"{'layer':10s} {'shapes':>8s} {'um2':>9s}")
+# Freely placed cells keep their spacing only to cells placed before them in
+# the same piece of area: each piece of a call and each round gets its own
+# origin. Run r17's GDS had 98 pairs closer than the kit's fill spacing, on
+# Metal2 all between two cells of one free pattern in one tile (16 of the
+# 2 um squares, 31 of the 2 x 5 um fine strips). Each layer's fill is
+# checked against itself and the database's fill at the kit's fill-to-fill
+# spacing (MFil.b, TM1Fil.b, TM2Fil.b), and both cells of every pair that
+# breaks it are taken out. Taking shapes out makes no new pair; a pair left
+# stops the stage.
+fill_spacings = {"TopMetal1": kit["TM1Fil_b"], "TopMetal2": kit["TM2Fil_b"]}
+print(f"{'layer':10s} {'shapes':>8s} {'um2':>9s} {'removed':>8s}")
 for name, layer in [("Activ", activ_layer), ("GatPoly", gatpoly_layer)] + metal_layers:
     shapes = pya.Region(holder.begin_shapes_rec(layer_index(layer))).snapped(grid, grid)
-    print(f"{name:10s} {shapes.count():8d} {shapes.area() * 1e-6:9.0f}")
+    removed = 0
+    if (name, layer) in metal_layers:
+        spacing = um(fill_spacings.get(name, kit["MFil_b"]))
+        shapes.merged_semantics = False
+        others = wiring(layer)
+        pairs = (shapes + others).merged().space_check(spacing)
+        if not pairs.is_empty():
+            count = shapes.count()
+            shapes = shapes.not_interacting(pairs.polygons(1))
+            removed = count - shapes.count()
+            left = (shapes + others).merged().space_check(spacing)
+            if not left.is_empty():
+                fail(f"{left.count()} {name} fill pairs closer than {spacing / 1000} um after removal")
+    print(f"{name:10s} {shapes.count():8d} {shapes.area() * 1e-6:9.0f} {removed:8d}")
     top.shapes(layer_index(layer)).insert(shapes)
 layout.delete_cells([holder.cell_index()] + fill_cells)
 
