@@ -745,10 +745,11 @@ unscaled extraction.
 | Worst ``core_clk`` hold, fast            | +0.130 ns      | +0.129 ns      |
 +------------------------------------------+----------------+----------------+
 
-Fill costs at most about 0.3 ns of setup at the slow corner and no hold. The ECO repairs setup with a
-margin of 0.25 ns, which does not cover the bound in full, so the fill's load stays an open item until the
-ECO's margin is raised to 0.3 ns or the fill is extracted. The database's fill leaves the pad ring and the
-GDS stage's gap fill out of this measurement.
+Fill costs at most about 0.3 ns of setup at the slow corner and no hold. The bound was measured on the
+nominal extraction; at the slow corner's capacitance scale of 1.12 it is about 0.32 ns. The sizing stage
+(section 10.1) sizes setup to a margin of 0.35 ns on the extraction without fill, which covers it; the
+ECO's margin of 0.25 ns alone did not. The database's fill leaves the pad ring and the GDS stage's gap fill
+out of this measurement.
 
 9 Power grid
 ============
@@ -803,6 +804,19 @@ on the 50 MHz clocks and 50 ps for hold.
 
 The kit gives the banks a fast model at -55 C only (fast_1p32V_m55C), which is read at the fast corner
 with the cells' -40 C model. Bank figures at the fast corner are therefore estimates.
+
+Max and min RC are the nominal extraction with its capacitance scaled by 1.12 and by 0.88, as the sign-off
+SPEF of each corner states in its capacitance unit. The flow's ECO and sizing stages read their own
+extraction at the same scales. Up to run r17 the flow timed both corners on the nominal extraction, which
+read the worst FIFO word path at -0.241 ns where sign-off read -0.783 ns; with the scale the sizing stage's
+view of run r17's layout gave -0.783 ns and a hold slack of +0.015 ns, sign-off's figures.
+
+The routed database is repaired in two stages. The ECO repairs slew, capacitance, setup (0.25 ns margin)
+and hold (0.15 ns margin); the nets that it makes have no extracted parasitics. The sizing stage then
+extracts the ECO's database again and only changes cell sizes, so that every net keeps its extracted
+parasitics while it works: setup is sized to a margin of 0.35 ns, which covers the fill's load (section
+8.5), and each bank input pin to 80% of the bank's 0.5952 ns slew limit, a buffer or inverter driver by
+taking the 8x cell and any other driver by a ``sg13g2_buf_8`` beside it.
 
 10.2 SRAM read path
 -------------------

@@ -39,12 +39,14 @@ GROUTE_ODB        = $(FLOW_BUILD)/groute.odb
 ROUTE_ODB         = $(FLOW_BUILD)/route.odb
 ROUTE_SPEF        = $(FLOW_BUILD)/route.spef
 ECO_ODB           = $(FLOW_BUILD)/eco.odb
+ECO_SPEF          = $(FLOW_BUILD)/eco.spef
+SIZE_ODB          = $(FLOW_BUILD)/size.odb
 FINAL_ODB         = $(FLOW_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-eco flow-final \
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-eco flow-size flow-final \
         flow-check flow-cases flow-final-image \
         flow-congestion flow-image flow-clean FORCE
 
@@ -57,6 +59,7 @@ flow-cts:       $(CTS_ODB)
 flow-groute:    $(GROUTE_ODB)
 flow-route:     $(ROUTE_ODB)
 flow-eco:       $(ECO_ODB)
+flow-size:      $(SIZE_ODB)
 flow-final:     $(FINAL_ODB)
 
 flow-congestion: $(FLOW_BUILD)/reports/congestion_summary.rpt
@@ -111,8 +114,12 @@ $(FLOW_BUILD)/cts.inputs:       $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/ct
 $(FLOW_BUILD)/groute.inputs:    $(CTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/groute.tcl
 $(FLOW_BUILD)/route.inputs:     $(GROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/route.tcl
 $(FLOW_BUILD)/extract.inputs:   $(ROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/antenna.tcl
-$(FLOW_BUILD)/final.inputs:     $(ECO_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl
+$(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+                                $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
+$(FLOW_BUILD)/eco_extract.inputs: $(ECO_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
+$(FLOW_BUILD)/size.inputs:      $(ECO_ODB) $(ECO_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+                                $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
+$(FLOW_BUILD)/final.inputs:     $(SIZE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl
 $(FLOW_BUILD)/congestion.inputs: $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/congestion.tcl
 $(FLOW_BUILD)/image.inputs:     $(PLACE_ODB) $(FLOW_ROOT)/flow/image.py
 
@@ -174,8 +181,14 @@ $(ROUTE_SPEF): $(FLOW_BUILD)/extract.inputs
 $(ECO_ODB): $(FLOW_BUILD)/eco.inputs
 	$(call flow_stage,eco,$(ROUTE_ODB),flow/eco.tcl)
 
+$(ECO_SPEF): $(FLOW_BUILD)/eco_extract.inputs
+	$(call flow_stage,eco_extract,$(ECO_ODB),flow/extract.tcl)
+
+$(SIZE_ODB): $(FLOW_BUILD)/size.inputs
+	$(call flow_stage,size,$(ECO_ODB),flow/size.tcl)
+
 $(FINAL_ODB): $(FLOW_BUILD)/final.inputs
-	$(call flow_stage,final,$(ECO_ODB),flow/final.tcl)
+	$(call flow_stage,final,$(SIZE_ODB),flow/final.tcl)
 
 # ----------------------------------------------------------------------------
 # Reports that write no database

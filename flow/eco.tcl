@@ -12,26 +12,20 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use $dont_use_cells
 
-# The kit's extraction rules are nominal, so both corners read the one SPEF.
-# Sign-off's slow corner reads about 11% more RC, under which weak drivers of
-# long nets went from just inside the slew limit to 3.7 ns and cost 0.5 ns
-# of setup (run r08), so slew, capacitance and setup are repaired with
-# margins. Hold has a margin for the fast corner's narrower RC and for the
-# fill, which the extraction does not see. A second hold pass takes the
-# endpoints that the first leaves (RSZ-0064).
+# The kit's extraction rules are nominal; each corner reads the extraction
+# at sign-off's scale (corner_spef.tcl). Nets that repair makes have no
+# extracted parasitics (EST-0027), and weak drivers of long nets went from
+# just inside the slew limit to 3.7 ns and cost 0.5 ns of setup in sign-off
+# (run r08), so slew, capacitance and setup are repaired with margins. Hold
+# has a margin for the fill, which the extraction does not see. A second
+# hold pass takes the endpoints that the first leaves (RSZ-0064).
 set eco_setup_margin 0.25
 set eco_hold_margin  0.15
 set eco_slew_margin  25
 set eco_cap_margin   20
 
-# Fill cells as wide as a decap are left out of the ECO's filler, here and in
-# its antenna rounds. Given both, filler_placement took a fill cell as often
-# as the decap of its width, and run r15 had 10,810 of 24,772 row gaps
-# without a decap.
-set filler_masters [lsearch -all -inline -not -regexp $filler_masters {^sg13g2_fill_[48]$}]
-foreach corner [list $timing_corner $hold_corner] {
-    read_spef -corner $corner [file rootname $::env(FLOW_INPUT)].spef
-}
+source flow/corner_spef.tcl
+read_corner_spefs [file rootname $::env(FLOW_INPUT)].spef eco
 report_slack_by_clock eco_timing_before.rpt "routed, extracted, before the ECO" {max min}
 
 # ----------------------------------------------------------------------------
@@ -119,44 +113,8 @@ estimate_parasitics -placement
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 detailed_placement
 
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)]
-        && [lindex $before($name) 0] eq [$inst getLocation]
-        && [lindex $before($name) 1] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [dict size $touched] nets taken up for routing"
-global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
-
-# ----------------------------------------------------------------------------
-# Decap, filler and route
-# ----------------------------------------------------------------------------
-filler_placement $filler_masters
-check_placement -verbose
-set route_args [list -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args -output_drc [report_file eco_drc.rpt]
-
-# Rerouted nets can break antenna rules again.
-# Run r15 left one net after two rounds, so the ECO takes a third.
-set antenna_stage eco
-set antenna_rounds 3
-source flow/antenna.tcl
-check_antennas -report_file [report_file eco_antennas.rpt]
-
-global_connect
-check_supplies
-save_stage
+set eco_stage eco
+source flow/eco_route.tcl
 
 # ----------------------------------------------------------------------------
 # Reports
