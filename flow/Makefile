@@ -41,6 +41,8 @@ ROUTE_SPEF        = $(FLOW_BUILD)/route.spef
 ECO_ODB           = $(FLOW_BUILD)/eco.odb
 ECO_SPEF          = $(FLOW_BUILD)/eco.spef
 SIZE_ODB          = $(FLOW_BUILD)/size.odb
+SIZE_SPEF         = $(FLOW_BUILD)/size.spef
+SIZE2_ODB         = $(FLOW_BUILD)/size2.odb
 FINAL_ODB         = $(FLOW_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -59,7 +61,7 @@ flow-cts:       $(CTS_ODB)
 flow-groute:    $(GROUTE_ODB)
 flow-route:     $(ROUTE_ODB)
 flow-eco:       $(ECO_ODB)
-flow-size:      $(SIZE_ODB)
+flow-size:      $(SIZE2_ODB)
 flow-final:     $(FINAL_ODB)
 
 flow-congestion: $(FLOW_BUILD)/reports/congestion_summary.rpt
@@ -119,7 +121,10 @@ $(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW
 $(FLOW_BUILD)/eco_extract.inputs: $(ECO_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
 $(FLOW_BUILD)/size.inputs:      $(ECO_ODB) $(ECO_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
                                 $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
-$(FLOW_BUILD)/final.inputs:     $(SIZE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl
+$(FLOW_BUILD)/size_extract.inputs: $(SIZE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
+$(FLOW_BUILD)/size2.inputs:     $(SIZE_ODB) $(SIZE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+                                $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
+$(FLOW_BUILD)/final.inputs:     $(SIZE2_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl
 $(FLOW_BUILD)/congestion.inputs: $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/congestion.tcl
 $(FLOW_BUILD)/image.inputs:     $(PLACE_ODB) $(FLOW_ROOT)/flow/image.py
 
@@ -187,8 +192,14 @@ $(ECO_SPEF): $(FLOW_BUILD)/eco_extract.inputs
 $(SIZE_ODB): $(FLOW_BUILD)/size.inputs
 	$(call flow_stage,size,$(ECO_ODB),flow/size.tcl)
 
+$(SIZE_SPEF): $(FLOW_BUILD)/size_extract.inputs
+	$(call flow_stage,size_extract,$(SIZE_ODB),flow/extract.tcl)
+
+$(SIZE2_ODB): $(FLOW_BUILD)/size2.inputs
+	$(call flow_stage,size2,$(SIZE_ODB),flow/size.tcl)
+
 $(FINAL_ODB): $(FLOW_BUILD)/final.inputs
-	$(call flow_stage,final,$(SIZE_ODB),flow/final.tcl)
+	$(call flow_stage,final,$(SIZE2_ODB),flow/final.tcl)
 
 # ----------------------------------------------------------------------------
 # Reports that write no database

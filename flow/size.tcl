@@ -6,12 +6,10 @@
 # The ECO times nets that it makes without parasitics (EST-0027) and ends on
 # placement estimates, so its last view is not sign-off's. In run r17 the
 # ECO's slack was -0.381 ns where sign-off read -0.783 ns, on a
-# sg13g2_buf_1 into 223 fF across Row M that the ECO left as it was. With
-# sign-off's extraction loaded, sizing alone took that run to +0.092 ns in
-# twelve cells. This stage reads the extraction of the ECO's database, made
-# with the technology LEF's cut resistances as sign-off's is, and changes
-# only cell sizes: every net keeps its extracted parasitics, so the view
-# stays true while it works. Only the resized cells move, and only their
+# sg13g2_buf_1 into 223 fF across Row M that the ECO left as it was. This
+# stage reads a fresh extraction of the routed database at sign-off's corner
+# scales and changes only cell sizes, so every net keeps its extracted
+# parasitics while it works. Only the resized cells move, and only their
 # nets are routed again.
 
 source flow/common.tcl
@@ -23,9 +21,14 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use $dont_use_cells
 
+# The stage runs twice. The second pass sizes what the first one's routing
+# changed: on run r17's ECO database one path read +0.301 ns after sizing and
+# -0.064 ns once routed and extracted, because two of its nets, taken up for
+# the resized cells, came back 20% longer.
+set stage [file rootname [file tail $::env(FLOW_OUTPUT)]]
 source flow/corner_spef.tcl
-read_corner_spefs [file rootname $::env(FLOW_INPUT)].spef size
-report_slack_by_clock size_timing_before.rpt "routed ECO database, extracted, before sizing" {max min}
+read_corner_spefs [file rootname $::env(FLOW_INPUT)].spef $stage
+report_slack_by_clock ${stage}_timing_before.rpt "routed, extracted, before sizing" {max min}
 
 # Setup keeps a margin for the metal fill, which the extraction does not see:
 # with the fill grounded on run r17's layout the FIFO word path lost 0.104 ns
@@ -121,7 +124,7 @@ foreach entry [worst_bank_pins $slew_target] {
         set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name size_bank_$buffered
+            -buffer_name ${stage}_bank_$buffered
         incr buffered
     }
     puts "size: [$net getName] at [format %.3f $slew] ns, driver [$inst getName] $master"
@@ -130,7 +133,7 @@ puts "size: bank pins over [format %.3f $slew_target] ns: $resized drivers resiz
 set left [worst_bank_pins $bank_limit]
 puts "size: [llength $left] bank pins over the limit of $bank_limit ns after sizing"
 
-report_slack_by_clock size_timing_after.rpt "after sizing, on the extraction from before it" {max min}
+report_slack_by_clock ${stage}_timing_after.rpt "after sizing, on the extraction from before it" {max min}
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells only
@@ -148,7 +151,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-set eco_stage size
+set eco_stage $stage
 source flow/eco_route.tcl
 
-report_utilization size_area.rpt
+report_utilization ${stage}_area.rpt
