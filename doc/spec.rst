@@ -813,8 +813,9 @@ view of run r17's layout gave -0.783 ns and a hold slack of +0.015 ns, sign-off'
 
 The routed database is repaired in two stages. The ECO repairs slew, capacitance, setup (0.25 ns margin)
 and hold (0.15 ns margin); the nets that it makes have no extracted parasitics. The sizing stage then
-extracts the ECO's database again and only changes cell sizes, so that every net keeps its extracted
-parasitics while it works: setup is sized to a margin of 0.35 ns, which covers the fill's load (section
+extracts the routed database again and only changes cell sizes, so that every net keeps its extracted
+parasitics while it works. It runs twice, because the nets of a resized cell are routed again and can
+come back longer (20% on two nets of one path of run r17, which lost 0.36 ns). Setup is sized to a margin of 0.35 ns, which covers the fill's load (section
 8.5), and each bank input pin to 80% of the bank's 0.5952 ns slew limit, a buffer or inverter driver by
 taking the 8x cell and any other driver by a ``sg13g2_buf_8`` beside it.
 
