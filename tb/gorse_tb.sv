@@ -746,8 +746,10 @@ module gorse_tb;
   task automatic test_reset_pcix();
     byte unsigned d[$];
     int           dtags[$];
+    int           htags[$];
     int           tg;
     bit [31:0]    v;
+    realtime      t0;
     int unsigned  dropped_base;
     int unsigned  dropped;
 
@@ -841,6 +843,94 @@ module gorse_tb;
     u_link.wait_dev_read(tg);
     check(u_link.dev_read_final[tg].status == CS_SC, "device read after BME was set failed");
     u_host.read_block(bar(32'h0300), 300, tg);
+    drain();
+
+    // Both resets together with the table full. Host reads hold eleven
+    // entries and device reads the other five; then, after the host reads
+    // are answered, a host read of five pieces finds the table full after its
+    // fourth, and both resets fall while the first completion to the device
+    // is on the wire.
+    note("reset_pcix: pcix_rst_n and lnk_rst_n together with the sequence table full");
+    u_link.hold_reads = 1;
+    htags.delete();
+    for (int i = 0; i < 7; i++)
+      htags.push_back(u_host.read_block_nb(bar(32'h1_0000 + i * 64), 4));
+    htags.push_back(u_host.read_block_nb(bar(32'h1_11FC), 1032));
+    `WAIT_FOR(u_link.answers.size() == 11, 50us, "eleven host read pieces at the device")
+    u_host.hold_completions = 1;
+    dtags.delete();
+    dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h3_0000, 512));
+    for (int i = 0; i < 4; i++)
+      dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h3_1000 + i * 64, 4));
+    `WAIT_FOR(u_host.owed.size() == 5, 50us, "five device reads at the host")
+    u_link.hold_reads = 0;
+    foreach (htags[i])
+      u_host.wait_seq(htags[i]);
+
+    u_link.hold_reads = 1;
+    htags.delete();
+    for (int i = 0; i < 7; i++)
+      htags.push_back(u_host.read_block_nb(bar(32'h2_0000 + i * 64), 4));
+    htags.push_back(u_host.read_block_nb(bar(32'h2_11FC), 1544));
+    `WAIT_FOR(u_link.answers.size() == 11, 50us, "eleven host read pieces at the device")
+    pcix_cycles(100);
+    check(u_link.answers.size() == 11,
+          $sformatf("%0d host read pieces at the device with the table full, expected 11", u_link.answers.size()));
+
+    u_host.hold_completions = 0;
+    t0 = $realtime;
+    while (!(u_link.in_packet && u_link.pkt.size() > 40 && u_link.pkt[0] == LT_TLP)) begin
+      #2ns;
+      if ($realtime - t0 > 20us) begin
+        fail("no completion on the wire after the device reads were answered");
+        break;
+      end
+    end
+    pcix_rst_n = 0;
+    lnk_rst_n  = 0;
+    u_host.forget_everything();
+    sb.pcix_reset(1);
+    sb.link_reset(1);
+    if (u_link.tx_tlp != null)
+      sb.dev_tlp_cut(u_link.tx_tlp);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    #1us;
+    @(posedge pcix_clk);
+    #1ns;
+    pcix_rst_n = 1;
+    sb.pcix_reset(0);
+    @(posedge lnk_rx_clk);
+    lnk_rst_n = 1;
+    u_link.hold_reads = 0;
+    pcix_cycles(4);
+    enumerate();
+    cfg_wr(CFG_DOWN_XLAT, {DOWN_XLAT, 24'h0});
+    cfg_wr(CFG_PCIX_CMD, {9'b0, 3'd7, 4'b0000, 16'h0}, 4'b0100);
+    cfg_wr(CFG_CMD_STATUS, 32'h0000_0046, 4'b0011);
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+    drain();
+
+    // with one host read open, device reads take all free entries but one
+    note("reset_pcix: device reads with one host read open");
+    u_link.hold_reads = 1;
+    tg = u_host.read_block_nb(bar(32'h4_0000), 4);
+    `WAIT_FOR(u_link.answers.size() == 1, 50us, "host read at the device")
+    u_host.hold_completions = 1;
+    dtags.delete();
+    for (int i = 0; i < 16; i++)
+      dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h4_0000 + i * 64, 4));
+    `WAIT_FOR(u_host.owed.size() >= 14, 50us, "device reads at the host")
+    pcix_cycles(250);
+    check(u_host.owed.size() == 14,
+          $sformatf("%0d device reads open at the host with one host read open, expected 14", u_host.owed.size()));
+    u_host.hold_completions = 0;
+    u_link.hold_reads = 0;
+    foreach (dtags[i])
+      u_link.wait_dev_read(dtags[i]);
+    u_host.wait_seq(tg);
     finish_test();
   endtask
 
@@ -925,6 +1015,82 @@ module gorse_tb;
     check(v1[31:16] - v0[31:16] == sb.down_lost || v1[31:16] - v0[31:16] == sb.down_lost - 1,
           $sformatf("DISCARD_COUNT[31:16] rose by %0d, but %0d host writes were lost", v1[31:16] - v0[31:16],
                     sb.down_lost));
+
+    // The table full across a link reset. Device reads hold eleven entries
+    // and host reads the other five; then, after the device reads are
+    // answered, a device read of four pieces finds the table full after its
+    // third, and the link drops while the first completion is on the wire.
+    note("reset_link: lnk_rst_n with the sequence table full and a completion on the wire");
+    u_host.hold_completions = 1;
+    dtags.delete();
+    for (int i = 0; i < 11; i++)
+      dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h1_0000 + i * 64, 4));
+    `WAIT_FOR(u_host.owed.size() == 11, 50us, "eleven device reads at the host")
+    u_link.hold_reads = 1;
+    htags.delete();
+    for (int i = 0; i < 5; i++)
+      htags.push_back(u_host.read_block_nb(bar(32'h1_0000 + i * 64), 4));
+    `WAIT_FOR(u_link.answers.size() == 5, 50us, "five host reads at the device")
+    u_host.hold_completions = 0;
+    foreach (dtags[i])
+      u_link.wait_dev_read(dtags[i]);
+
+    u_host.hold_completions = 1;
+    dtags.delete();
+    dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h2_0000, 512));
+    for (int i = 0; i < 7; i++)
+      dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h2_1000 + i * 64, 4));
+    dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h2_21FC, 1032));
+    `WAIT_FOR(u_host.owed.size() == 11, 50us, "eleven device read pieces at the host")
+    pcix_cycles(100);
+    check(u_host.owed.size() == 11,
+          $sformatf("%0d device read pieces at the host with the table full, expected 11", u_host.owed.size()));
+
+    u_host.hold_completions = 0;
+    t0 = $realtime;
+    while (!(u_link.in_packet && u_link.pkt.size() > 40 && u_link.pkt[0] == LT_TLP)) begin
+      #2ns;
+      if ($realtime - t0 > 20us) begin
+        fail("no completion on the wire after the device reads were answered");
+        break;
+      end
+    end
+    inits = u_link.inits_received;
+    lnk_rst_n = 0;
+    sb.link_reset(1);
+    if (u_link.tx_tlp != null)
+      sb.dev_tlp_cut(u_link.tx_tlp);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    #1us;
+    @(posedge lnk_rx_clk);
+    lnk_rst_n = 1;
+    u_link.hold_reads = 0;
+    u_link.wait_link_up();
+    check(u_link.inits_received == inits + 1, "link did not restart with one INIT exchange");
+    u_link.cut_allowed = 0;
+    foreach (htags[i]) begin
+      u_host.wait_seq(htags[i]);
+      check(u_host.seq_final[htags[i]].error && u_host.seq_final[htags[i]].message == SCM_SEQUENCE_LOST,
+            $sformatf("host read tag %0d after the link reset did not end with message 0x02010000", htags[i]));
+    end
+    u_host.wait_owed_done();
+    drain();
+
+    // with no host read open, device reads take all entries but the two kept
+    // for host reads
+    note("reset_link: device reads with no host read open");
+    u_host.hold_completions = 1;
+    dtags.delete();
+    for (int i = 0; i < 16; i++)
+      dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h3_0000 + i * 64, 4));
+    `WAIT_FOR(u_host.owed.size() >= 13, 50us, "device reads at the host")
+    pcix_cycles(250);
+    check(u_host.owed.size() == 14,
+          $sformatf("%0d device reads open at the host with no host read, expected 14", u_host.owed.size()));
+    u_host.hold_completions = 0;
+    foreach (dtags[i])
+      u_link.wait_dev_read(dtags[i]);
     finish_test();
   endtask
 
@@ -947,6 +1113,19 @@ module gorse_tb;
     u_host.write_block(bar(32'h0000), d);
     u_link.write_bytes(HOST_DMA, d);
     u_host.read_block(bar(32'h0000), 1024, tg);
+
+    // 4 KB reads each way, all eight pieces open at once. Every entry must
+    // be free again when they end, or the start below is refused.
+    u_link.hold_reads = 1;
+    tg = u_host.read_block_nb(bar(32'h0000), 4096);
+    `WAIT_FOR(u_link.answers.size() == 8, 50us, "eight pieces of the 4 KB host read")
+    u_link.hold_reads = 0;
+    u_host.wait_seq(tg);
+    u_host.hold_completions = 1;
+    tg = u_link.read_bytes(HOST_DMA, 4096);
+    `WAIT_FOR(u_host.owed.size() == 8, 50us, "eight pieces of the 4 KB device read")
+    u_host.hold_completions = 0;
+    u_link.wait_dev_read(tg);
     drain();
 
     // refused while the link is enabled
@@ -1699,6 +1878,17 @@ module gorse_tb;
           $sformatf("ERROR_COUNT rose by %0d, expected %0d dropped TLPs (or %0d counting the UR requests)",
                     e1[15:0] - e0[15:0], expected_errors, expected_errors + 5));
 
+    // ERROR_COUNT past 16384: packets without payload, each dropped by the
+    // link receiver and counted
+    note("errors: 16400 link packets without payload");
+    cfg_rd(CFG_ERRORS, e0);
+    u_link.send_bare_packets(16400);
+    #1us;
+    cfg_rd(CFG_ERRORS, e1);
+    note($sformatf("errors: ERROR_COUNT went from %0d to %0d", e0[15:0], e1[15:0]));
+    check(16'(e1[15:0] - e0[15:0]) == 16'd16400,
+          $sformatf("ERROR_COUNT rose by %0d over 16400 packets without payload", 16'(e1[15:0] - e0[15:0])));
+
     // parity: bad data parity from the host, PERR# from the host
     note("errors: data parity");
     make_bytes(64, 8'h41, d);
@@ -1873,7 +2063,7 @@ module gorse_tb;
       "bist_fault": return 400us;
       "scan_mode":  return 100us;
       "ordering":   return 2500us;
-      "errors":     return 600us;
+      "errors":     return 2000us;
       default:      return 1000us;
     endcase
   endfunction

@@ -759,6 +759,22 @@ module link_companion
     req_q.push_back(t);
   endfunction
 
+  // Packets of type and flags alone, back to back with one idle clock
+  // between them. The first one is queued after a falling-edge byte so that
+  // it starts on a rising edge; later ones follow whole packets.
+  task automatic send_bare_packets(int unsigned count, bit [7:0] kind = LT_TLP);
+    bit [31:0] none[$];
+    if (tx_bytes.size() == 0)
+      @(negedge rx_clk);
+    for (int unsigned i = 0; i < count; i++) begin
+      while (tx_bytes.size() > 64)
+        @(posedge rx_clk);
+      push_packet(kind, 8'h00, none);
+    end
+    while (tx_bytes.size() > 0)
+      @(posedge rx_clk);
+  endtask
+
   task automatic wait_dev_read(int tg);
     while (!dev_read_done.exists(tg))
       @(posedge rx_clk);
