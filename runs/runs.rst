@@ -81,6 +81,11 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     | (section 4)               | changed  | sign-off          |         |          |        |          |     | 1.0 ns, 345 buffers; |
 |     |                           | in a copy|                   |         |          |        |          |     | worse, not kept      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r19 | `r19_sizing`_             | 693b0f7  | GDS, partial      | +0.094  | 0        | +0.023 | 0        | \-  | 1.479 mm2 cells,     |
+|     |                           | (flow)   | sign-off          |         |          |        |          |     | utilization 0.633    |
+|     |                           | ab2ba2e  |                   |         |          |        |          |     |                      |
+|     |                           | (record) |                   |         |          |        |          |     |                      |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -91,3 +96,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r07_eco: r07_eco.rst
 .. _r08_clock_trunk: r08_clock_trunk.rst
 .. _r15_frozen_outline: r15_frozen_outline.rst
+.. _r19_sizing: r19_sizing.rst

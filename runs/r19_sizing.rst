@@ -1,0 +1,115 @@
+.. ============================================================================
+.. r19_sizing.rst
+.. Corner-scaled parasitics, sizing stages and fill spacing
+.. ============================================================================
+
+==============================================
+r19 Corner-Scaled Parasitics and Sizing Stages
+==============================================
+
+Run r19 repeats run r17 from its routed database with three changes: the ECO reads its extraction at
+sign-off's corner scales, two new sizing stages resize cells on fresh extractions of the routed
+database, and the GDS stage takes out fill cells that break the kit's fill-to-fill spacing. Synthesis
+to detailed route are r17's (r15's stages, commit 8b470ac and earlier), reused by their input hashes.
+
+1 Causes
+========
+
+Flow and sign-off did not see the same setup. On r17's layout the flow's own extraction read the worst
+FIFO word path at -0.241 ns, and sign-off read -0.783 ns on the same path. The two SPEF files hold the
+same network (the same 1036.75 pF in all), but sign-off's states a capacitance unit of 1.12 pF at the
+slow corner and 0.88 pF at the fast corner::
+
+    *C_UNIT 1.12 PF        (slow_1p08V_125C.spef)
+    *C_UNIT 0.88 PF        (fast_1p32V_m40C.spef)
+
+Read at those scales in the flow, r17's final database gave -0.783 ns setup and +0.015 ns hold, sign-off's
+figures to the picosecond. The ECO had also left its view on nets without parasitics (``EST-0027``) and
+on placement estimates, so its last repair was blind to the ``sg13g2_buf_1`` into 223 fF that set r17's
+worst path. Setting the technology LEF's cut resistances before extraction, as sign-off does, changed
+nothing in the SPEF.
+
+The 98 fill spacing markers of r17 came from the GDS stage's own fill. On r17's sealed layout every one of
+the 47 Metal2 pairs lay between two cells of one freely placed pattern in one tile (16 pairs of 2 um
+squares, 31 of 2 x 5 um strips): each piece of area and each round of a free pattern gets its own origin,
+so cells of neighbouring pieces keep no spacing to each other.
+
+2 Fixes
+=======
+
+- ``corner_spef.tcl``: the ECO and the sizing stages read the nominal extraction scaled by 1.12 at the
+  slow corner and 0.88 at the fast corner (specification, section 10.1).
+- ``size.tcl``, run twice (``size``, ``size2``): a fresh extraction, then only cell sizes change, so every
+  net keeps its parasitics. Setup is sized to a 0.35 ns margin for the fill's load, bank input pins to
+  80% of their 0.5952 ns limit. Only the changed cells are legalized, and only their nets are routed
+  again. The second pass exists because the first one's routing moves some nets: on r17's ECO database a
+  ``u_seq_table`` path read +0.301 ns after sizing and -0.064 ns once routed, two nets having come back
+  20% longer.
+- ``fill.py``: each metal layer's fill is checked with the database's fill at the kit's fill spacing, and
+  both cells of each pair are taken out. On r17's sealed layout it took out 128, 32, 84 and 4 shapes on
+  Metal2 to Metal5 and left no pair under 0.6 um in the own spacing script. A pair it can't take out stops
+  the stage (layout case ``fill_database_pair``, seen failing).
+
+3 Run
+=====
+
+Run r19 ran with the flow of commit 693b0f7 at eight threads from r17's routed database: route extraction, ECO,
+extraction, ``size``, extraction, ``size2``, final and GDS. The figures below are each stage's own view,
+which from the ECO on is sign-off's scale.
+
++-------------------------+-----------------+-----------------+---------------+
+| Point                   | ``core_clk``    | ``pcix_clk``    | Hold, fast    |
+|                         | setup, slow     | setup, slow     | worst         |
++=========================+=================+=================+===============+
+| ECO, before repair      | -2.622 ns       | -1.969 ns       | -0.040 ns     |
++-------------------------+-----------------+-----------------+---------------+
+| ``size``, before        | +0.114 ns       | -0.318 ns       | +0.023 ns     |
++-------------------------+-----------------+-----------------+---------------+
+| ``size``, after sizing  | +0.357 ns       | +0.312 ns       | +0.023 ns     |
++-------------------------+-----------------+-----------------+---------------+
+| ``size2``, before       | +0.365 ns       | +0.093 ns       | +0.023 ns     |
++-------------------------+-----------------+-----------------+---------------+
+
+The ECO resized 79 cells and added 120 buffers in repair, 13 at nets across bank rows, 4,373 hold buffers
+and 47 more in its last slew pass, and its three antenna rounds left one net. The first sizing pass
+resized 18 cells for setup and 23 bank-pin drivers (3 resized, 20 given a ``sg13g2_buf_8``), routed 91
+nets again and ended with no antenna violation. The second resized nothing: the one endpoint under its
+margin, ``u_pcix_if.ad_out[24]`` at +0.093 ns, has no smaller cell left on its path. It gave one more
+bank pin a buffer. Cell area is 1,478,649 um2 (utilization 0.633).
+
+4 Sign-off
+==========
+
+A partial sign-off (slack, clocks and electrical, ``--only`` with its own ``--out``) on r19's layout read:
+
++---------------------------------------+-------------------------+-------------------------+
+| Item                                  | r17                     | r19                     |
++=======================================+=========================+=========================+
+| Setup at slow, func                   | -0.783 ns (22 endpoints)| +0.094 ns               |
++---------------------------------------+-------------------------+-------------------------+
+| Transmit window at slow               | -0.134 ns (8 pads)      | -0.123 ns (7 pads)      |
++---------------------------------------+-------------------------+-------------------------+
+| Hold, worst                           | +0.015 ns               | +0.023 ns               |
++---------------------------------------+-------------------------+-------------------------+
+| Bank input pins over 0.5952 ns, slow  | 8 (0.734 ns worst)      | none                    |
++---------------------------------------+-------------------------+-------------------------+
+| Bidirectional pad load                | 10.39 pF                | 10.39 pF                |
++---------------------------------------+-------------------------+-------------------------+
+| Clock pin slew at typical             | 261 ps (56 pins)        | 262 ps (51 pins)        |
++---------------------------------------+-------------------------+-------------------------+
+
+The worst setup path is the FIFO word path from ``u_fifo_c2p_rd``'s storage to ``u_pcix_if.ad_out[24]``,
+as the flow's last view read it (+0.093 ns). Against the fill's measured load on FIFO word paths (0.104 ns
+nominal, about 0.12 ns at the slow corner's scale) it keeps no margin, so the fill's load stays open on
+this one path. The whole sign-off of r19 follows in section 5.
+
+5 Whole sign-off
+================
+
+Not yet read.
+
+6 Not checked
+=============
+
+The clock tree, the transmit window and the bidirectional pads' load were left as in r17. The sizing
+stages do not repair hold; r19's hold figures are the ECO's, read again after sizing.
