@@ -747,8 +747,10 @@ unscaled extraction.
 
 Fill costs at most about 0.3 ns of setup at the slow corner and no hold. The bound was measured on the
 nominal extraction; at the slow corner's capacitance scale of 1.12 it is about 0.32 ns. The sizing stage
-(section 10.1) sizes setup to a margin of 0.35 ns on the extraction without fill, which covers it; the
-ECO's margin of 0.25 ns alone did not. The database's fill leaves the pad ring and the GDS stage's gap fill
+(section 10.1) sizes setup to a margin of 0.35 ns on the extraction without fill, which covers it where
+sizing reaches the margin; the ECO's margin of 0.25 ns alone did not. The FIFO word paths lost 0.104 ns to
+grounded fill (about 0.12 ns at the slow corner's scale), and run r19's worst one keeps +0.093 ns, so the
+fill's load stays open on that path. The database's fill leaves the pad ring and the GDS stage's gap fill
 out of this measurement.
 
 9 Power grid
@@ -815,9 +817,12 @@ The routed database is repaired in two stages. The ECO repairs slew, capacitance
 and hold (0.15 ns margin); the nets that it makes have no extracted parasitics. The sizing stage then
 extracts the routed database again and only changes cell sizes, so that every net keeps its extracted
 parasitics while it works. It runs twice, because the nets of a resized cell are routed again and can
-come back longer (20% on two nets of one path of run r17, which lost 0.36 ns). Setup is sized to a margin of 0.35 ns, which covers the fill's load (section
-8.5), and each bank input pin to 80% of the bank's 0.5952 ns slew limit, a buffer or inverter driver by
-taking the 8x cell and any other driver by a ``sg13g2_buf_8`` beside it.
+come back longer (20% on two nets of one path of run r17, which lost 0.36 ns). Setup is sized to a
+margin of 0.35 ns, which covers the fill's load (section 8.5), and each bank input pin to 80% of the
+bank's 0.5952 ns slew limit, a buffer or inverter driver by taking the 8x cell and any other driver by a
+``sg13g2_buf_8`` beside it. Where no larger cell is left on a path, the margin is not reached: in run r19
+the FIFO word path to ``u_pcix_if.ad_out[24]`` ended at +0.093 ns, less than the fill's bound on such
+paths.
 
 10.2 SRAM read path
 -------------------
