@@ -113,3 +113,33 @@ Not yet read.
 
 The clock tree, the transmit window and the bidirectional pads' load were left as in r17. The sizing
 stages do not repair hold; r19's hold figures are the ECO's, read again after sizing.
+
+7 Run r20, leaf buffers across Row M
+====================================
+
+Sign-off's clock-slew miss is the gated clock of ``u_pcix_rx``'s write registers. In r19 its leaf buffer
+``clkbuf_3_1_0`` stands north of Row M at (2081, 1274) um and drives five registers south of the row, at
+x = 1512 to 1591 um, through a gap of the row. Run r20 tried a fix in the tree stage: every leaf net of the
+tree builder whose sinks lie across a bank row from its driver gave those sinks a ``sg13g2_buf_16`` of their
+own at their centre. It was judged at the tree stage with placement parasitics at typical, against r19's
+tree stage on the same measure, which r19 took over from r15 (four threads, ``make flow-groute`` stopped
+after the tree):
+
++---------------------------------------------+-----------------+-----------------+
+| Figure at typical, placement parasitics     | r15 tree stage  | r20 tree stage  |
++=============================================+=================+=================+
+| Leaf groups given their own buffer          | \-              | 36              |
++---------------------------------------------+-----------------+-----------------+
+| ``u_pcix_rx.wr_data[15]`` clock pin slew    | 363 ps          | 36 ps           |
++---------------------------------------------+-----------------+-----------------+
+| Register clock pins over 150 ps             | 53              | 48              |
++---------------------------------------------+-----------------+-----------------+
+| Worst register clock pin                    | 363 ps          | 339 ps          |
++---------------------------------------------+-----------------+-----------------+
+
+The pins that stay over are the other leaves of the same gated clock (``clknet_3_0_0`` to ``clknet_3_5_0``
+of ``u_pcix_rx.u_wr_gate``, five or six each) and of ``gen_ingress[1].spine_clk``: the tree builder spreads
+the 56 write registers of ``u_pcix_rx`` over about 1 mm on both sides of Row M, so its leaf nets are long
+wherever their buffers stand. The change was not kept. The cause lies in where placement puts these
+registers, and a fix has to keep them together or give the gated clock its own placed distribution, as the
+trunk does for the core clock.

@@ -86,6 +86,10 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           | ab2ba2e  |                   |         |          |        |          |     |                      |
 |     |                           | (record) |                   |         |          |        |          |     |                      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r20 | `r19_sizing`_             | r19 and  | tree stage,       | \-      | \-       | \-     | \-       | \-  | leaf buffers across  |
+|     | (section 7)               | a tree   | stopped           |         |          |        |          |     | Row M; 48 clock pins |
+|     |                           | change   |                   |         |          |        |          |     | over; not kept       |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
