@@ -15,8 +15,9 @@ Gorse-PXB is handed over as a complete die, a PCIe-to-PCI-X reverse bridge in IH
 35 pads on each long edge and 15 on each end. The die as built is 4,468.32 x 2,090.34 um (9,340,308 um2),
 with the core of 3,757.92 x 1,379.70 um derived from 52% starting utilization in the `Specification`_,
 section 8.1. The behaviour at the pins is specified in the `Interface Specification`_. The figures of this
-document come from run r17 unless another run is named. That layout is not signed off, and its misses are
-listed in the repository's README.
+document come from run r17 unless another run is named. Run r19 changed only cell sizes and fill on r17's
+routed database, and its timing at the pins is given where it differs. Neither layout is signed off, and
+the misses are listed in the repository's README.
 
 .. _Specification: spec.rst
 .. _Interface Specification: interface.rst
@@ -259,9 +260,11 @@ that it wrote, and names any view that could not be made.
 
 ``make scan-sdf`` shifts a pattern through every chain of the final netlist and captures once, and
 ``make bist-sdf`` runs the BIST sequence of section 7 and a second run with a stuck bit forced into one
-bank's model, both with SDF at the slow and fast corners and timing checks on. On run r17's database both
-passed at both corners with no timing-check message (scan: 5,058 flush and 12,556 captured bits; BIST:
-43.8 us at slow and 43.9 us at fast, and the forced fault reported for its bank alone). The pad list is
+bank's model, both with SDF at the slow and fast corners and timing checks on. On the databases of runs
+r17 and r19 both passed at both corners with no timing-check message (scan: 5,058 flush and 12,556
+captured bits; BIST: 43.8 us at slow and 43.9 us at fast, and the forced fault reported for its bank
+alone). The views of r19 were written from the parasitics of its partial sign-off, whose extraction is the
+whole run's. The pad list is
 generated from the final database by ``make pads-doc``.
 
 The figures below are estimates or were not checked:
@@ -269,7 +272,8 @@ The figures below are estimates or were not checked:
 - The SRAM has no view at -40 C, so the fast corner uses its -55 C view. Fast-corner figures that involve
   the banks, including the fast Liberty model and SDF, are estimates.
 - Sign-off's extraction does not see metal fill. The load of grounded fill costs up to about 0.3 ns of setup
-  at the slow corner and no hold (`Specification`_, section 8.5). The SPEF views carry no fill.
+  at the slow corner and no hold (`Specification`_, section 8.5). Run r19's worst FIFO word path keeps
+  +0.094 ns, less than the 0.12 ns that fill can cost such a path. The SPEF views carry no fill.
 - Power is estimated from an activity without cell delays, so glitch power is left out, and the pads' own
   supply current is not part of the drop analysis.
 
