@@ -106,7 +106,24 @@ this one path. The whole sign-off of r19 follows in section 5.
 5 Whole sign-off
 ================
 
-Not yet read.
+``make signoff THREADS=10`` ran at commit ab2ba2e in a clean clone whose build folder held r19's stages, so
+that no stage ran again. Sign-off ended in SIGNOFF OPEN with 25 checks passed and routing, slack, clocks and
+electrical open, each under its pending row::
+
+    PASS  drc          3 of 3 items passed, 6722 s
+    PASS  lvs          25 of 25 items passed, 1523 s
+    PASS  ir           2 of 2 items passed, 1565 s
+    SIGNOFF OPEN gorse_pxb (not signed off): 25 passed; open: routing, slack, clocks, electrical
+
+DRC ran 863 rules with density and found nothing, where r17 had 98 fill spacing markers. IR drop is
+0.487% on VDD and 0.416% on VSS, power 178.5 mW at typical (136.4 mW in the pads, 4.7 mW in the banks),
+mutants 29 of 30 and 19 of 20, coverage 98.1% of lines and 97.0% of branches. The own checks passed the
+scan shift (8 chains, 5,059 bits), BIST (41.8 us), the four-state check, utilization (0.522 at the start,
+0.633 final), spares (134.6 um), decaps (24,747 of 24,747 gaps), current density (28.2%) and the top layer,
+and failed the clock skew check: ``core_clk`` 0.834 ns at slow and 0.537 ns at typical, ``lnk_rx_clk``
+1.445 ns at slow, against 0.5 ns. The hand-off views of r19, written from its partial sign-off's
+parasitics, passed, and the timed scan and BIST simulations passed at slow and fast with no timing-check
+message.
 
 6 Not checked
 =============
@@ -143,3 +160,12 @@ the 56 write registers of ``u_pcix_rx`` over about 1 mm on both sides of Row M, 
 wherever their buffers stand. The change was not kept. The cause lies in where placement puts these
 registers, and a fix has to keep them together or give the gated clock its own placed distribution, as the
 trunk does for the core clock.
+
+8 Run r21, clock gates copied to distant sinks
+==============================================
+
+Run r21 kept r20's change and also gave each clock gate whose sinks stand in two groups more than 300 um
+apart a copy at the far group, on the same enable, test enable and clock. Seven gates were copied,
+``u_pcix_rx.u_wr_gate`` among them (32 of its 46 sinks). The tree stage stopped in its own timing check
+with 2,063 unclocked registers: the copies were placed before the trunk was built, and the trunk's search
+for sinks did not reach them. The run was stopped there, and the change was not kept.

@@ -81,14 +81,18 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     | (section 4)               | changed  | sign-off          |         |          |        |          |     | 1.0 ns, 345 buffers; |
 |     |                           | in a copy|                   |         |          |        |          |     | worse, not kept      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
-| r19 | `r19_sizing`_             | 693b0f7  | GDS, partial      | +0.094  | 0        | +0.023 | 0        | \-  | 1.479 mm2 cells,     |
-|     |                           | (flow)   | sign-off          |         |          |        |          |     | utilization 0.633    |
+| r19 | `r19_sizing`_             | 693b0f7  | GDS, whole        | +0.094  | 0        | +0.023 | 0        | 0   | 1.479 mm2 cells,     |
+|     |                           | (flow)   | sign-off (OPEN)   |         |          |        |          |     | utilization 0.633    |
 |     |                           | ab2ba2e  |                   |         |          |        |          |     |                      |
 |     |                           | (record) |                   |         |          |        |          |     |                      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 | r20 | `r19_sizing`_             | r19 and  | tree stage,       | \-      | \-       | \-     | \-       | \-  | leaf buffers across  |
 |     | (section 7)               | a tree   | stopped           |         |          |        |          |     | Row M; 48 clock pins |
 |     |                           | change   |                   |         |          |        |          |     | over; not kept       |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r21 | `r19_sizing`_             | r20 and  | tree stage,       | \-      | \-       | \-     | \-       | \-  | 2,063 unclocked      |
+|     | (section 8)               | gate     | failed            |         |          |        |          |     | registers; not kept  |
+|     |                           | copies   |                   |         |          |        |          |     |                      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
