@@ -515,6 +515,14 @@ The core clock enters from its pad at the east end, level with the north edge of
 |                    | loads split in halves along the longer side.                                  |
 +--------------------+-------------------------------------------------------------------------------+
 
+Before the trunk is built, each clock gate is moved to the centre of its registers. A gate whose
+registers span more than 500 um is split: its registers are halved along the longer side until each group
+spans at most 500 um or a half would hold fewer than four, and each group beyond the first gets a copy of
+the gate on the same clock, enable and test enable (184 copies of 342 gates in run r23). A gate placed
+where its enable logic pulled it stood up to 500 um from its registers and gave the latest clock pins, and
+one gate's registers on both sides of Row M gave every clock pin over the slew limit (run r19). Every gate,
+also one that drives a single register, gets its own output buffer.
+
 A register joins the tap of its section, and one in Row M's spine joins the nearer channel. The second
 and third buffers of each register root stand for the gate driver and the clock gate, so that gated and
 ungated registers sit at about one depth below the tap. Every driver of the tree is held (dont_touch) once
@@ -580,8 +588,13 @@ edge. The receive pad passes a falling edge about 1.1 ns later than a rising one
 0.9 ns later at the fast corner, so the rising edge's buffers follow two ``sg13g2_dlygate4sd3_1`` cells.
 These give about 1.1 ns at the slow corner and 0.5 ns at the fast corner, so they centre the two edges'
 registers within the 0.6 ns of a port group rather than cancel the pad's difference. The data pads have
-the same difference, which narrows the receive window at the registers from 5 ns to about 3 ns. The rest of the link domain hangs on a
-``sg13g2_buf_16`` at the pad, below which the tree builder makes its tree.
+the same difference, which narrows the receive window at the registers from 5 ns to about 3 ns. The rest of the link domain is
+driven from the centre of its registers by edge. The falling-edge loads, inverters that the flow copies next
+to their registers, hang on one ``sg13g2_buf_16``. The rising-edge loads follow one
+``sg13g2_dlygate4sd3_1`` and a ``sg13g2_buf_16``; below that, as under a core tap, the ungated registers in
+groups no wider than 500 um each hang on a root of three buffers at their centre, and the gates on drivers
+of eight. In run r19 one tree for both edges clocked the falling-edge registers, behind inverters at its
+leaves, 1.4 ns after the earliest rising-edge ones.
 
 The ten ``ddr_out`` muxes of the transmit pads, ``lnk_tx_clk`` among them, are placed at their pads. The
 link clock reaches their selects from the receive clock pad through one buffer to the centre of the

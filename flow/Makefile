@@ -43,6 +43,7 @@ ECO_SPEF          = $(FLOW_BUILD)/eco.spef
 SIZE_ODB          = $(FLOW_BUILD)/size.odb
 SIZE_SPEF         = $(FLOW_BUILD)/size.spef
 SIZE2_ODB         = $(FLOW_BUILD)/size2.odb
+SIZE2_SPEF        = $(FLOW_BUILD)/size2.spef
 FINAL_ODB         = $(FLOW_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -96,6 +97,7 @@ flow-cases: $(PDN_ODB)
 	    if [ -z "$$stop" ]; then echo "flow case $$name: not stopped by a design check"; exit 1; fi; \
 	    echo "flow case $$name: $$stop"; \
 	done
+	@cd $(FLOW_ROOT) && tests/cases/flow/split_net.sh $(FLOW_BUILD)/cases/split_net
 
 FORCE:
 
@@ -124,7 +126,9 @@ $(FLOW_BUILD)/size.inputs:      $(ECO_ODB) $(ECO_SPEF) $(FLOW_COMMON) $(FLOW_ROO
 $(FLOW_BUILD)/size_extract.inputs: $(SIZE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
 $(FLOW_BUILD)/size2.inputs:     $(SIZE_ODB) $(SIZE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
                                 $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
-$(FLOW_BUILD)/final.inputs:     $(SIZE2_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl
+$(FLOW_BUILD)/size2_extract.inputs: $(SIZE2_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
+$(FLOW_BUILD)/final.inputs:     $(SIZE2_ODB) $(SIZE2_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl \
+                                $(FLOW_ROOT)/flow/split_nets.py
 $(FLOW_BUILD)/congestion.inputs: $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/congestion.tcl
 $(FLOW_BUILD)/image.inputs:     $(PLACE_ODB) $(FLOW_ROOT)/flow/image.py
 
@@ -197,6 +201,9 @@ $(SIZE_SPEF): $(FLOW_BUILD)/size_extract.inputs
 
 $(SIZE2_ODB): $(FLOW_BUILD)/size2.inputs
 	$(call flow_stage,size2,$(SIZE_ODB),flow/size.tcl)
+
+$(SIZE2_SPEF): $(FLOW_BUILD)/size2_extract.inputs
+	$(call flow_stage,size2_extract,$(SIZE2_ODB),flow/extract.tcl)
 
 $(FINAL_ODB): $(FLOW_BUILD)/final.inputs
 	$(call flow_stage,final,$(SIZE2_ODB),flow/final.tcl)

@@ -49,15 +49,6 @@ proc pad_site_y {x} {
     return [expr {[microns [$core yMax]] - 5}]
 }
 
-proc iterm_x {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-
-proc iterm_y {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # ----------------------------------------------------------------------------
 # Rows and channels
@@ -236,9 +227,67 @@ foreach iterm [$link_clock_net getITerms] {
 foreach iterm $link_loads {
     $iterm disconnect
 }
-set link_tree_net [clock_driver lnk_rx_clk_tree $link_tree_buffer $pad_x $pad_y $link_clock_net]
+# The receive pad passes a falling edge about 0.75 ns later than a rising
+# one at slow. In run r19 the domain's rising-edge registers without a gate
+# were clocked 1.643 ns after the pad, its gated ones about 0.35 ns later,
+# and its falling-edge registers, behind inverters at the leaves of the same
+# tree, up to 3.087 ns. The falling-edge loads (the inverters) now hang on a
+# root buffer of their own, and the rising-edge loads behind one of the
+# delay cells that the rising port registers use. Below that, the rising
+# registers are built as under a core tap: ungated ones in groups no wider
+# than clock_gate_span, each on a root of buffers at its centre (a single
+# root left a leaf buffer with sinks 900 um apart), and gates on drivers of
+# their own in groups of eight, so that both sit at one depth. The drivers
+# stand at the centre of the domain's registers, where the legalizer had
+# put r19's root buffer.
+set link_x [expr {[mean [lmap i $link_loads {iterm_x $i}]]}]
+set link_y [expr {[mean [lmap i $link_loads {iterm_y $i}]]}]
+set link_tree_net [clock_driver lnk_rx_clk_tree $link_tree_buffer $link_x $link_y $link_clock_net]
+set link_rise_net $link_clock_net
+set index 0
+foreach master [lrange $link_rise_delay 0 0] {
+    set link_rise_net [clock_driver lnk_rx_clk_delay_$index $master $link_x $link_y $link_rise_net]
+    incr index
+}
+set link_rise_net [clock_driver lnk_rx_clk_rise $link_tree_buffer $link_x $link_y $link_rise_net]
+set link_gates {}
+set link_registers {}
 foreach iterm $link_loads {
-    $iterm connect $link_tree_net
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[is_inverter $name]} {
+        $iterm connect $link_tree_net
+    } elseif {[string match sg13g2_*lgcp_* $name]} {
+        lappend link_gates [list [iterm_x $iterm] [iterm_y $iterm] $iterm]
+    } else {
+        lappend link_registers $iterm
+    }
+}
+set link_register_nets {}
+foreach group [gate_groups $link_registers $clock_gate_span] {
+    set x [mean [lmap i $group {iterm_x $i}]]
+    set y [mean [lmap i $group {iterm_y $i}]]
+    set net $link_rise_net
+    set index 0
+    foreach master $clock_register_root {
+        set net [clock_driver lnk_rx_clk_regs[llength $link_register_nets]_$index $master $x $y $net]
+        incr index
+    }
+    foreach iterm $group {
+        $iterm connect $net
+    }
+    lappend link_register_nets $net
+}
+set link_gate_groups {}
+set link_gates [lsort -real -index 0 $link_gates]
+for {set first 0} {$first < [llength $link_gates]} {incr first $clock_gate_group} {
+    set group [lrange $link_gates $first [expr {$first + $clock_gate_group - 1}]]
+    set gx [expr {[mean [lmap entry $group {lindex $entry 0}]]}]
+    set gy [expr {[mean [lmap entry $group {lindex $entry 1}]]}]
+    set group_net [clock_driver lnk_rx_clk_gates[llength $link_gate_groups] $clock_gate_driver $gx $gy $link_rise_net]
+    foreach entry $group {
+        [lindex $entry 2] connect $group_net
+    }
+    lappend link_gate_groups $group_net
 }
 set rise_ports {}
 set fall_ports {}
@@ -386,12 +435,12 @@ proc nets_below {net} {
 }
 
 set tree_nets {}
-foreach net [concat $register_roots [list [core_pin_net pcix_clk p2c] $link_tree_net]] {
+foreach net [concat $register_roots [list [core_pin_net pcix_clk p2c] $link_tree_net] $link_register_nets] {
     foreach below [nets_below $net] {
         lappend tree_nets [$below getName]
     }
 }
-foreach net $gate_groups {
+foreach net [concat $gate_groups $link_gate_groups] {
     foreach below [lrange [nets_below $net] 1 end] {
         lappend tree_nets [$below getName]
     }

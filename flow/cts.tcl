@@ -25,6 +25,98 @@ dict for {bank inst} [find_banks] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+# Placement puts a clock gate where its enable logic pulls it, up to 500 um
+# from its registers, and in run r19 such gates gave the latest core clock
+# pins (u_seq_table's drain gate, 3.455 ns at slow against 2.622 for the
+# earliest) and the only clock pins over the slew limit (u_pcix_rx's write
+# gate, whose 46 registers stand in groups 1 mm apart on both sides of Row
+# M). Each gate's registers are split by halves along the longer side until
+# no group spans more than clock_gate_span or a half would hold fewer than
+# clock_gate_least; the gate moves to the centre of its first group, and
+# each further group gets a copy of the gate on the same clock, enable and
+# test enable. The trunk then finds the gates where their registers are.
+# A span of 250 um made 695 copies and no better skew at the tree stage
+# than 500 um with 184.
+proc mean {values} {
+    return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc iterm_x {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc iterm_y {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc gate_groups {loads span} {
+    set xs [lmap iterm $loads {iterm_x $iterm}]
+    set ys [lmap iterm $loads {iterm_y $iterm}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 * $::clock_gate_least || max($width, $height) <= $span} {
+        return [list $loads]
+    }
+    set keyed {}
+    foreach iterm $loads x $xs y $ys {
+        lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+    }
+    set sorted [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [gate_groups [lrange $sorted $half end] $span]]
+}
+
+proc place_at_centre {inst loads} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {[mean [lmap i $loads {iterm_x $i}]]}]
+    set y [expr {[mean [lmap i $loads {iterm_y $i}]]}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+set clock_gate_span  500.0
+set clock_gate_least 4
+set gates [lmap inst [$block getInsts] {expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set moved  0
+set copies 0
+foreach inst $gates {
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set loads [lmap iterm [$gclk getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {![llength $loads]} continue
+    set groups [gate_groups $loads $clock_gate_span]
+    place_at_centre $inst [lindex $groups 0]
+    incr moved
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_part[incr index]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+        set output [odb::dbNet_create $block [$copy getName]_gclk]
+        $output setSigType CLOCK
+        [$copy findITerm GCLK] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        place_at_centre $copy $group
+        incr copies
+    }
+    if {[llength $groups] > 1} {
+        puts "clock gate [$inst getName]: [llength $loads] registers in [llength $groups] groups"
+    }
+}
+puts "clock gates: $moved placed at their registers, $copies copies for distant groups"
+
+# ----------------------------------------------------------------------------
 # Trunk and link drivers
 # ----------------------------------------------------------------------------
 # Each inverter of the link's falling-edge clock is copied next to its
@@ -60,8 +152,9 @@ foreach {bank iterm} $bank_pins {
 # ----------------------------------------------------------------------------
 # The tree builder leaves some root buffers with 16 to 32 loads and lets a
 # clock gate drive its registers straight, which breaks the fanout limit of
-# 8 and the clock pin slew at typical (run r08). A gate's output gets a
-# buffer of its own, and a net over the limit gets a level of buffers, each
+# 8 and the clock pin slew at typical (run r08). Every gate's output gets a
+# buffer of its own, also with a single register, so that gated registers
+# stand at one depth, and a net over the limit gets a level of buffers, each
 # for a group of loads split by halves along the longer side.
 proc load_groups {loads limit} {
     if {[llength $loads] <= $limit} {
@@ -111,7 +204,7 @@ foreach net $clock_nets {
     if {$driver eq "NULL"} continue
     set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
     set gate [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]
-    if {$gate && [llength $loads] > 1} {
+    if {$gate && [llength $loads] >= 1} {
         set inst [$driver getInst]
         foreach iterm $loads {
             $iterm disconnect

@@ -94,6 +94,15 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     | (section 8)               | gate     | failed            |         |          |        |          |     | registers; not kept  |
 |     |                           | copies   |                   |         |          |        |          |     |                      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r22 | `r22_clock_gates`_        | 2e59afd  | GDS from an empty | -0.117  | \-       | +0.026 | 0        | 0   | SIGNOFF FAIL: one    |
+|     | (sections 1, 2)           |          | build, whole      | (tx     |          |        |          |     | tie net extracted in |
+|     |                           |          | sign-off (FAIL)   | window) |          |        |          |     | two parts            |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r23 | `r22_clock_gates`_        | r19's    | global route      | +0.070  | 0        | \-     | 0        | \-  | gates at their       |
+|     | (section 3)               | placement| (routing after    | (groute)|          |        |          |     | registers; core skew |
+|     |                           | and this | this record)      |         |          |        |          |     | 0.477 ns at the tree |
+|     |                           | commit   |                   |         |          |        |          |     | stage (estimate)     |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -105,3 +114,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r08_clock_trunk: r08_clock_trunk.rst
 .. _r15_frozen_outline: r15_frozen_outline.rst
 .. _r19_sizing: r19_sizing.rst
+.. _r22_clock_gates: r22_clock_gates.rst

@@ -7,10 +7,14 @@ block of standard cells and twelve 512 x 64 SRAMs inside a 100-pad ring, with it
 117.5 MHz. The RTL is frozen at commit b8f5c14, with one later change from a report (per-collar BIST
 stages, commit 5d028d4).
 
-**The design is not signed off.** The last whole sign-off run, r19 at commit ab2ba2e, ended in
-SIGNOFF OPEN: 25 checks passed, DRC and LVS clean, and every failing item (the link transmit window, one
-gated clock's pin slew, the bidirectional pads' load and the command's top-layer count) is on the pending
-list. The own clock skew check fails. Every miss is listed under Status.
+**The design is not signed off.** The last whole sign-off of a complete layout, run r19 at commit ab2ba2e,
+ended in SIGNOFF OPEN: 25 checks passed, DRC and LVS clean, and every failing item (the link transmit
+window, one gated clock's pin slew, the bidirectional pads' load and the command's top-layer count) is on
+the pending list. The first run from an empty build folder, r22 at commit 2e59afd, failed sign-off's
+parasitics check on one spare tie net that the router left in two parts; the flow now routes such nets
+again (run r22's record, section 2). The clock-gate placement of run r23 is in the flow at the head of
+this repository and has been judged at the tree stage and global route only. The own clock skew check
+fails on r19. Every miss is listed under Status.
 
 ![Routed layout of run r19](runs/route_r19.png)
 
@@ -56,8 +60,9 @@ for the func, shift and bist modes; the flow from synthesis through scan, the pl
 and detailed routing, the routed-database ECO and two sizing stages on corner-scaled extractions,
 antenna repair, decaps, seal ring and fill to a GDS on the frozen outline; the hand-off views
 (`make handoff`) with the timed scan and BIST simulations of the final netlist, and the generated pad
-list. Setup and hold in every mode, the PCI-X and link receive budgets, antennas, parasitics,
-crossings, equivalence, power, placement and the die goal pass sign-off.
+list. Setup and hold in every mode, the PCI-X and link receive budgets, antennas, crossings,
+equivalence, power, placement and the die goal pass sign-off in r19 and r22; parasitics passed in r19
+and failed in r22 on one net.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -70,16 +75,28 @@ Open, each in `signoff/pending` with its figure and cause:
 - The own clock check: `core_clk` register skew 0.834 ns at slow and 0.537 ns at typical over the
   specification's 0.5 ns, and the link domain's 1.445 ns between the receive registers at the pads and the
   rest of the domain. Two attempts on the gated clock's slew at the tree stage (runs r20, r21) were not
-  kept (runs/r19_sizing.rst, sections 7 and 8).
+  kept (runs/r19_sizing.rst, sections 7 and 8); a third, run r23, is in the flow and not yet routed to
+  sign-off.
 - The fill's load on one path: the worst FIFO word path keeps +0.094 ns against the 0.12 ns that
   grounded fill costs such paths (specification, section 8.5).
+- Parasitics in r22: `spare_115_low2` extracted in two parts. The final stage now routes such nets
+  again, shown on r22's databases but not yet in a whole sign-off.
 - Two surviving mutants that no legal stimulus can show (listed in `signoff/pending` with the reason).
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d); `scripts/check_top_layer.py` stands in for it
-  and passes.
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's and r19's layouts, and the same in
+  r22); `scripts/check_top_layer.py` stands in for it and passes.
 
-The whole sign-off of r19 ran in a clean clone at commit ab2ba2e whose build folder held r19's stages,
-so it rebuilt none of them; no run of this flow has yet been made from an empty build folder. The cell
+The whole sign-off of r19 ran in a clean clone at commit ab2ba2e whose build folder held r19's stages.
+Run r22 then ran `make signoff` from an empty build folder at commit 2e59afd (runs/r22_clock_gates.rst):
+its layout differs from r19's in detail, and sign-off failed its parasitics check on `spare_115_low2`,
+whose extraction fell into two parts although LVS found the wire whole. The final stage now routes each
+such net again; this was tried on r22's databases, not yet in a whole run. Run r23 (the flow at the head
+of this repository: clock gates moved to their registers and split where these lie over 500 um apart, and
+the link tree built by edge) cut the tree-stage estimates of `core_clk` skew from 0.757 to 0.477 ns,
+`lnk_rx_clk` skew from 1.520 to 0.723 ns and the clock pins over 150 ps from 53 to 9; its routed and
+signed-off figures are not yet measured. A stricter copy of the kit's antenna deck, which counts out
+drivers that only a higher metal joins, marked one net of r19's GDS (a hold buffer's input at a
+cumulative ratio of 202.1 against 200); sign-off and the kit's own deck pass it. The cell
 count is 31% over the plan of about 32,000. Possible defects found by reading the interface
 documents and not yet tested or changed in the RTL: tag generation can repeat across reset sequences, a
 short `pcix_rst_n` or `lnk_rst_n` pulse can let an old read through, clearing `LINK_DISABLE` during BIST
