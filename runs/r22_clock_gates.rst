@@ -144,10 +144,52 @@ drivers at the pad, as in r19, whose sign-off passed them; the ninth is one regi
 ungated registers (2.43 to 2.77 ns, two levels under their roots) and its gated ones (2.85 to 3.15 ns,
 four levels).
 
-r23's route, ECO, sizing and final stages were still running when this record was committed, so its
-routed and signed-off figures are not in it, and the three clock targets stay open under their pending
-rows with r19's and r22's figures.
+r23 then ran through route, ECO, both sizing stages, the new ``size2_extract`` stage and the final stage
+(``final: 1 nets routed again where the extraction split them``: ``spare_115_low2`` once more), at eight
+threads, followed by a partial sign-off (structure, placement, equiv, crossings, antenna, parasitics,
+electrical, corners, slack, exceptions, clocks, constrained, sdc) and the own layout check on its
+extraction::
 
+    PASS  parasitics   3 of 3 items passed, 143 s
+    OPEN  electrical   19 of 28 items passed, 144 s
+    OPEN  slack        55 of 57 items passed, 145 s
+    OPEN  clocks       22 of 27 items passed, 228 s
+            fail port_skew/func/slow_1p08V_125C/lnk_rx_clk: 0.89959 ns (at most 0.6),
+                 u_core.u_lnk_if.rx_fall_frame$_DFF_NN0_/CLK at 1.691, mean 2.591; 18 of 18 port
+                 registers over
+            fail slew/func/typ_1p20V_25C: 203.61 ps (at most 150),
+                 u_core.u_seq_table.gen_entry[8].host_q$_DFF_P_/CLK; 32 of 13070 pins over
+
++-----------------------------------------------+----------------------+----------------------+
+| Figure (sign-off extraction)                  | r22                  | r23                  |
++===============================================+======================+======================+
+| ``core_clk`` register skew, slow / typical    | 0.855 / 0.551 ns     | 0.717 / 0.443 ns     |
+| (own check)                                   |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+| ``lnk_rx_clk`` skew, slow / typical / fast    | 1.485 / 1.267 /      | 0.543 / 0.396 /      |
+| (own check)                                   | 1.100 ns             | 0.502 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| Clock pin slew at typical                     | 270 ps, 43 pins      | 204 ps, 32 pins      |
++-----------------------------------------------+----------------------+----------------------+
+| Link receive port registers against the       | within 0.6 ns        | 0.900 ns, all 18     |
+| domain (sign-off ``port_skew``)               |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+| Worst setup, slow (transmit window)           | -0.117 ns, 6 pads    | -0.117 ns, 7 pads    |
++-----------------------------------------------+----------------------+----------------------+
+| Worst hold                                    | +0.026 ns            | +0.053 ns            |
++-----------------------------------------------+----------------------+----------------------+
+| Parasitics                                    | fail, one net        | pass                 |
++-----------------------------------------------+----------------------+----------------------+
+
+The gates at their registers took 0.14 ns off the core skew at slow and brought it under the budget at
+typical, and the link tree by edge brought the link domain from 1.49 to 0.54 ns; both stay over the
+specification's 0.5 ns at slow. The clock-pin slew miss moved from ``u_pcix_rx``'s write gate to other
+leaves (``u_seq_table`` entry registers among them) at 204 ps, and these were not read here. The link
+tree by edge made a new miss: sign-off's ``port_skew`` compares the receive port registers with the mean
+of the whole domain, which the delay cell and the three root buffers of the rising registers took to
+2.59 ns at slow while the port registers stayed at 1.69 to 2.05 ns. The port registers' own drivers
+have to follow the domain (or the domain's delay come out) before this change can stand; r23 is not
+signed off and not kept as the layout of record.
 4 Strict antenna deck on r19's GDS
 ==================================
 
@@ -161,8 +203,15 @@ the flow or of the own checks; the net is listed under Status in the README.
 5 Not run
 =========
 
-- r23: detailed route, ECO, sizing, final stage, sign-off and the own checks (running at commit).
-- r22: the own checks after its sign-off (scan shift passed, 8 chains, 5,059 bits; the BIST, four-state
-  and layout checks were running at commit), the hand-off views and the timed simulations.
-- The split-net repair of the final stage has been run on r22's databases only, not in a whole run.
+- r23: DRC, LVS, IR, power, routing, the bench and mutant checks of sign-off, and the own current
+  density, scan, BIST and four-state checks; its layout picture.
+- r22: its own checks ran after its sign-off. Scan shift (8 chains, 5,059 bits), BIST (41.8 us) and the
+  four-state check passed; the layout check failed on clock skew (``core_clk`` 0.855 ns at slow,
+  ``lnk_rx_clk`` 1.485 ns) and passed utilization (0.522, 0.632), spares (135.4 um), decaps, current
+  density (28.2%) and the top layer. Its hand-off views passed (16 views); the timed scan simulations
+  passed at slow and fast, the BIST simulation passed at fast and failed at slow, in the clean run and
+  in the run with a stuck bit in bank hsc2, on one timing-check message at the second stage of
+  ``u_fifo_lnk_rx.u_write_peer`` (setup, 134 ps) at 0.81 us, during the reset sequence; its cause was
+  not read.
+- The split-net repair of the final stage has run on r22's databases and in r23, not in a whole sign-off.
 - The strict antenna deck was run on r19's GDS only.

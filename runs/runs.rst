@@ -98,10 +98,10 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     | (sections 1, 2)           |          | build, whole      | (tx     |          |        |          |     | tie net extracted in |
 |     |                           |          | sign-off (FAIL)   | window) |          |        |          |     | two parts            |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
-| r23 | `r22_clock_gates`_        | r19's    | global route      | +0.070  | 0        | \-     | 0        | \-  | gates at their       |
-|     | (section 3)               | placement| (routing after    | (groute)|          |        |          |     | registers; core skew |
-|     |                           | and this | this record)      |         |          |        |          |     | 0.477 ns at the tree |
-|     |                           | commit   |                   |         |          |        |          |     | stage (estimate)     |
+| r23 | `r22_clock_gates`_        | r19's    | GDS, partial      | -0.117  | \-       | +0.053 | 0        | \-  | core skew 0.717 ns,  |
+|     | (section 3)               | placement| sign-off          | (tx     |          |        |          |     | link 0.543 ns; new   |
+|     |                           | and      |                   | window) |          |        |          |     | port skew miss; not  |
+|     |                           | e6fa06c  |                   |         |          |        |          |     | kept as the layout   |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst

@@ -11,9 +11,10 @@ stages, commit 5d028d4).
 ended in SIGNOFF OPEN: 25 checks passed, DRC and LVS clean, and every failing item (the link transmit
 window, one gated clock's pin slew, the bidirectional pads' load and the command's top-layer count) is on
 the pending list. The first run from an empty build folder, r22 at commit 2e59afd, failed sign-off's
-parasitics check on one spare tie net that the router left in two parts; the flow now routes such nets
-again (run r22's record, section 2). The clock-gate placement of run r23 is in the flow at the head of
-this repository and has been judged at the tree stage and global route only. The own clock skew check
+parasitics check on one spare tie net that the router left in two parts (run r22's record, section 2).
+The flow at the head of this repository (run r23) routes such nets again and moves clock gates to their
+registers; its partial sign-off passed parasitics and cut the clock
+skew, and failed the link port-skew item (run r22's record, section 3). The own clock skew check
 fails on r19. Every miss is listed under Status.
 
 ![Routed layout of run r19](runs/route_r19.png)
@@ -75,12 +76,14 @@ Open, each in `signoff/pending` with its figure and cause:
 - The own clock check: `core_clk` register skew 0.834 ns at slow and 0.537 ns at typical over the
   specification's 0.5 ns, and the link domain's 1.445 ns between the receive registers at the pads and the
   rest of the domain. Two attempts on the gated clock's slew at the tree stage (runs r20, r21) were not
-  kept (runs/r19_sizing.rst, sections 7 and 8); a third, run r23, is in the flow and not yet routed to
-  sign-off.
+  kept (runs/r19_sizing.rst, sections 7 and 8); a third, run r23, brought the skew to 0.717 ns (core) and
+  0.543 ns (link) at slow and the slew to 204 ps on 32 pins, and broke the link port-skew item.
 - The fill's load on one path: the worst FIFO word path keeps +0.094 ns against the 0.12 ns that
   grounded fill costs such paths (specification, section 8.5).
 - Parasitics in r22: `spare_115_low2` extracted in two parts. The final stage now routes such nets
-  again, shown on r22's databases but not yet in a whole sign-off.
+  again; r23's partial sign-off passed parasitics, and no whole sign-off has run with it.
+- r22's timed BIST simulation at slow: one setup message at the second stage of
+  `u_fifo_lnk_rx.u_write_peer` during the reset sequence (cause not read); scan and fast runs passed.
 - Two surviving mutants that no legal stimulus can show (listed in `signoff/pending` with the reason).
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
   on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's and r19's layouts, and the same in
@@ -90,11 +93,14 @@ The whole sign-off of r19 ran in a clean clone at commit ab2ba2e whose build fol
 Run r22 then ran `make signoff` from an empty build folder at commit 2e59afd (runs/r22_clock_gates.rst):
 its layout differs from r19's in detail, and sign-off failed its parasitics check on `spare_115_low2`,
 whose extraction fell into two parts although LVS found the wire whole. The final stage now routes each
-such net again; this was tried on r22's databases, not yet in a whole run. Run r23 (the flow at the head
+such net again; this was tried on r22's databases and in r23, not yet in a whole run. Run r23 (the flow at the head
 of this repository: clock gates moved to their registers and split where these lie over 500 um apart, and
-the link tree built by edge) cut the tree-stage estimates of `core_clk` skew from 0.757 to 0.477 ns,
-`lnk_rx_clk` skew from 1.520 to 0.723 ns and the clock pins over 150 ps from 53 to 9; its routed and
-signed-off figures are not yet measured. A stricter copy of the kit's antenna deck, which counts out
+the link tree built by edge) went through the whole flow and a partial sign-off: parasitics passed with
+the split net routed again, `core_clk` skew fell to 0.717 ns at slow (0.443 ns at typical) and the link
+domain's to 0.543 ns, clock pin slew to 204 ps on 32 pins, but sign-off's link port-skew item, which r19
+and r22 passed, failed at 0.90 ns against 0.6, since the rising half of the link tree now runs later than
+the port registers. r23 is not the layout of record, and its DRC, LVS, IR and power were not run.
+A stricter copy of the kit's antenna deck, which counts out
 drivers that only a higher metal joins, marked one net of r19's GDS (a hold buffer's input at a
 cumulative ratio of 202.1 against 200); sign-off and the kit's own deck pass it. The cell
 count is 31% over the plan of about 32,000. Possible defects found by reading the interface
