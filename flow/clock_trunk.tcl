@@ -208,8 +208,9 @@ dict for {bank inst} [find_banks] {
 # Link receive port registers
 # ----------------------------------------------------------------------------
 # The registers that take the receive pads' data sit at their pads, clocked
-# from the receive clock pad by one buffer for the rising edge and one
-# inverter for the falling edge, so that both edges reach them at one depth.
+# from the receive clock pad through a common delay cell, then by one buffer
+# for the rising edge and one inverter for the falling edge, so that both
+# edges reach them at one depth.
 set link_clock_net [core_pin_net lnk_rx_clk p2c]
 set link_clock_pad [find_pad lnk_rx_clk]
 set pad_box [[$link_clock_pad findITerm p2c] getBBox]
@@ -315,16 +316,30 @@ if {[llength $rise_ports] != [llength $link_receive_ports] || [llength $fall_por
     error "link port registers: [llength $rise_ports] rising and [llength $fall_ports] falling for [llength $link_receive_ports] ports"
 }
 
+# Both edges first pass a common delay cell. In run r23 the port registers
+# were clocked 1.69 to 2.05 ns after the pad at slow, against a mean of
+# 2.591 ns over the link domain's registers, which stand below the domain's
+# delay cell, a root buffer and the tree builder's leaves; sign-off holds
+# port registers within 0.6 ns of that mean. One dlygate4sd3 (about 0.6 ns
+# at slow, 0.3 ns at fast) takes them to about 2.3 to 2.65 ns. The input
+# budgets count from the ideal clock, and the 2.5 ns hold budget at the pads
+# leaves room for the later capture.
+set port_net $link_clock_net
+set index    0
+foreach master $link_port_delay {
+    set port_net [clock_driver lnk_rx_port_common_$index $master $pad_x $pad_y $port_net]
+    incr index
+}
 # The receive pad passes a falling edge about 1 ns later than a rising one
-# at every corner, so the rising edge's driver follows a delay cell that
-# takes up most of that difference.
-set rise_net $link_clock_net
+# at every corner, so the rising edge's driver follows delay cells that
+# take up most of that difference.
+set rise_net $port_net
 set index    0
 foreach master $link_rise_delay {
     set rise_net [clock_driver lnk_rx_port_delay_$index $master $pad_x $pad_y $rise_net]
     incr index
 }
-foreach {edge registers master input} [list rise $rise_ports $link_rise_driver $rise_net fall $fall_ports $link_fall_driver $link_clock_net] {
+foreach {edge registers master input} [list rise $rise_ports $link_rise_driver $rise_net fall $fall_ports $link_fall_driver $port_net] {
     # Two drivers per edge keep each within the fanout limit
     set half [expr {([llength $registers] + 1) / 2}]
     foreach part {0 1} {

@@ -223,6 +223,7 @@ set link_transmit_ports {
     lnk_tx_clk     lnk_tx_data[4] lnk_tx_data[5] lnk_tx_data[6] lnk_tx_data[7]
 }
 set link_tree_buffer        sg13g2_buf_16
+set link_port_delay         {sg13g2_dlygate4sd3_1}
 set link_rise_delay         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set link_rise_driver        sg13g2_buf_4
 set link_fall_driver        sg13g2_inv_4
