@@ -118,7 +118,7 @@ $(FLOW_BUILD)/cts.inputs:       $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/ct
 $(FLOW_BUILD)/groute.inputs:    $(CTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/groute.tcl
 $(FLOW_BUILD)/route.inputs:     $(GROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/route.tcl
 $(FLOW_BUILD)/extract.inputs:   $(ROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+$(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_hold.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
                                 $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/eco_extract.inputs: $(ECO_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
 $(FLOW_BUILD)/size.inputs:      $(ECO_ODB) $(ECO_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/eco_route.tcl \

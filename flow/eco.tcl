@@ -103,6 +103,7 @@ set_false_path -to [get_clocks lnk_tx_clk]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+source flow/port_hold.tcl
 unset_path_exceptions -to [get_clocks lnk_tx_clk]
 
 # Nets that repair makes have no extracted parasitics, so repair sized their

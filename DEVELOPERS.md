@@ -22,7 +22,8 @@ Runs repeat exactly only at a fixed thread count. `FLOW_THREADS` (default 8) set
 one at fifteen.
 
 Judge a change at placement or global route (`build/flow/reports/`), and route only with no overflow
-and timing nearly met. Remaining violations are repaired by the ECO stage on the routed database, and
+and timing nearly met. Remaining violations are repaired by the ECO stage on the routed database (with delay cells at
+the pad inputs of outputs whose hold `repair_timing` leaves, `flow/port_hold.tcl`), and
 the sizing stage then resizes cells twice, each time on a fresh extraction scaled per corner as
 sign-off scales it, so that its last view of setup and bank-pin slew is sign-off's. The final stage
 routes again each net whose extraction of the last sizing stage leaves a pin apart from its driver
