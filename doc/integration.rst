@@ -15,9 +15,8 @@ Gorse-PXB is handed over as a complete die, a PCIe-to-PCI-X reverse bridge in IH
 35 pads on each long edge and 15 on each end. The die as built is 4,468.32 x 2,090.34 um (9,340,308 um2),
 with the core of 3,757.92 x 1,379.70 um derived from 52% starting utilization in the `Specification`_,
 section 8.1. The behaviour at the pins is specified in the `Interface Specification`_. The figures of this
-document come from run r17 unless another run is named. Run r19 changed only cell sizes and fill on r17's
-routed database, and its timing at the pins is given where it differs. Neither layout is signed off, and
-the misses are listed in the repository's README.
+document come from run r24, the whole flow and sign-off from an empty build folder, unless another run
+is named. The layout is not signed off, and the misses are listed in the repository's README.
 
 .. _Specification: spec.rst
 .. _Interface Specification: interface.rst
@@ -81,16 +80,16 @@ drop is sign-off's, at that power with ideal supplies at the core supply pads.
 +------------------------------------+----------------+
 | Figure                             | Value          |
 +====================================+================+
-| Total power                        | 178.5 mW       |
+| Total power                        | 179.3 mW       |
 +------------------------------------+----------------+
-| Pad cells, mostly output drivers   | 136.4 mW       |
+| Pad cells, mostly output drivers   | 136.3 mW       |
 | into the 10 pF board loads         |                |
 +------------------------------------+----------------+
 | Banks                              | 4.7 mW         |
 +------------------------------------+----------------+
-| Core logic and clock trees         | 37.4 mW        |
+| Core logic and clock trees         | 38.2 mW        |
 +------------------------------------+----------------+
-| Static drop on core VDD            | 0.49%          |
+| Static drop on core VDD            | 0.48%          |
 +------------------------------------+----------------+
 | Static drop on core VSS            | 0.42%          |
 +------------------------------------+----------------+
@@ -129,15 +128,15 @@ it clocks.
 +----------------+--------------------+--------------------+--------------------+
 | Clock pin      | slow_1p08V_125C    | typ_1p20V_25C      | fast_1p32V_m40C    |
 +================+====================+====================+====================+
-| ``core_clk``   | 3.46 ns            | 2.24 ns            | 1.52 ns            |
+| ``core_clk``   | 3.38 ns            | 2.16 ns            | 1.47 ns            |
 +----------------+--------------------+--------------------+--------------------+
-| ``pcix_clk``   | 2.37 ns            | 1.56 ns            | 1.10 ns            |
+| ``pcix_clk``   | 2.21 ns            | 1.45 ns            | 1.01 ns            |
 +----------------+--------------------+--------------------+--------------------+
-| ``lnk_rx_clk`` | 3.06 ns            | 2.24 ns            | 1.74 ns            |
+| ``lnk_rx_clk`` | 3.00 ns            | 1.93 ns            | 1.54 ns            |
 +----------------+--------------------+--------------------+--------------------+
 
-The banks are clocked 0.13 to 0.32 ns ahead of the earliest core register, by design. The registers of
-the PCI-X bus lie within 0.26 ns of each other, and the link's receive registers within 0.36 ns.
+The banks are clocked 0.13 to 0.29 ns ahead of the earliest core register, by design. The registers of
+the PCI-X bus lie within 0.24 ns of each other, and the link's receive registers within 0.38 ns.
 
 The lower limit of ``core_clk`` comes from the host's data. The core must take a word from the PCI-X
 crossing FIFO at least every two core cycles while it holds words, because the bus cannot wait once data
@@ -260,11 +259,13 @@ that it wrote, and names any view that could not be made.
 
 ``make scan-sdf`` shifts a pattern through every chain of the final netlist and captures once, and
 ``make bist-sdf`` runs the BIST sequence of section 7 and a second run with a stuck bit forced into one
-bank's model, both with SDF at the slow and fast corners and timing checks on. On the databases of runs
-r17 and r19 both passed at both corners with no timing-check message (scan: 5,058 flush and 12,556
-captured bits; BIST: 43.8 us at slow and 43.9 us at fast, and the forced fault reported for its bank
-alone). The views of r19 were written from the parasitics of its partial sign-off, whose extraction is the
-whole run's. The pad list is
+bank's model, both with SDF at the slow and fast corners and timing checks on. On run r24's database the
+scan runs passed at both corners with no timing-check message (5,058 flush and 12,556 captured bits). The
+BIST runs gave the right result at both corners (43.8 us at slow, 43.9 us at fast, and the forced fault
+reported for its bank alone at slow), passed at fast, and failed at slow on five setup messages at
+link-domain registers when the write of ``LINK_DISABLE`` asserts the link domain's reset; the cells'
+models check setup whatever the reset pin (the README lists it). The runs of r17 and r19 passed at both
+corners. The pad list is
 generated from the final database by ``make pads-doc``.
 
 The figures below are estimates or were not checked:
@@ -272,8 +273,8 @@ The figures below are estimates or were not checked:
 - The SRAM has no view at -40 C, so the fast corner uses its -55 C view. Fast-corner figures that involve
   the banks, including the fast Liberty model and SDF, are estimates.
 - Sign-off's extraction does not see metal fill. The load of grounded fill costs up to about 0.3 ns of setup
-  at the slow corner and no hold (`Specification`_, section 8.5). Run r19's worst FIFO word path keeps
-  +0.094 ns, less than the 0.12 ns that fill can cost such a path. The SPEF views carry no fill.
+  at the slow corner and no hold (`Specification`_, section 8.5). Run r24's worst FIFO word path keeps
+  +0.365 ns, more than the 0.12 ns that fill can cost such a path. The SPEF views carry no fill.
 - Power is estimated from an activity without cell delays, so glitch power is left out, and the pads' own
   supply current is not part of the drop analysis.
 

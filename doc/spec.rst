@@ -583,8 +583,13 @@ enable, which the enable paths give up from their period.
 builder makes from the pad.
 
 The link's receive registers are placed at their pads, just inside Row N's banks, and clocked from the
-``lnk_rx_clk`` pad by two ``sg13g2_buf_4`` for the rising edge and two ``sg13g2_inv_4`` for the falling
-edge. The receive pad passes a falling edge about 1.1 ns later than a rising one at the slow corner and
+``lnk_rx_clk`` pad through one common ``sg13g2_dlygate4sd3_1``, then by two ``sg13g2_buf_4`` for the
+rising edge and two ``sg13g2_inv_4`` for the falling edge. Sign-off holds the registers of a port path
+within 0.6 ns of the mean clock arrival over their domain. In run r23, without the common cell, they were
+clocked 1.69 to 2.05 ns after the pad at the slow corner against a domain mean of 2.591 ns, which the
+domain's delay cell, root buffers and local trees set; the common cell adds about 0.6 ns at the slow
+corner and 0.3 ns at the fast corner, and the 2.5 ns hold budget of the receive pads leaves room for the
+later capture. The receive pad passes a falling edge about 1.1 ns later than a rising one at the slow corner and
 0.9 ns later at the fast corner, so the rising edge's buffers follow two ``sg13g2_dlygate4sd3_1`` cells.
 These give about 1.1 ns at the slow corner and 0.5 ns at the fast corner, so they centre the two edges'
 registers within the 0.6 ns of a port group rather than cancel the pad's difference. The data pads have
@@ -762,8 +767,8 @@ Fill costs at most about 0.3 ns of setup at the slow corner and no hold. The bou
 nominal extraction; at the slow corner's capacitance scale of 1.12 it is about 0.32 ns. The sizing stage
 (section 10.1) sizes setup to a margin of 0.35 ns on the extraction without fill, which covers it where
 sizing reaches the margin; the ECO's margin of 0.25 ns alone did not. The FIFO word paths lost 0.104 ns to
-grounded fill (about 0.12 ns at the slow corner's scale), and run r19's worst one keeps +0.093 ns, so the
-fill's load stays open on that path. The database's fill leaves the pad ring and the GDS stage's gap fill
+grounded fill (about 0.12 ns at the slow corner's scale). Run r19's worst one kept +0.093 ns, which left
+the fill's load open on that path; in run r24 the worst setup path of the core keeps +0.365 ns. The database's fill leaves the pad ring and the GDS stage's gap fill
 out of this measurement.
 
 9 Power grid
@@ -835,7 +840,7 @@ margin of 0.35 ns, which covers the fill's load (section 8.5), and each bank inp
 bank's 0.5952 ns slew limit, a buffer or inverter driver by taking the 8x cell and any other driver by a
 ``sg13g2_buf_8`` beside it. Where no larger cell is left on a path, the margin is not reached: in run r19
 the FIFO word path to ``u_pcix_if.ad_out[24]`` ended at +0.093 ns, less than the fill's bound on such
-paths.
+paths, and in run r24 the worst, to ``u_pcix_if.ad_out[10]``, at +0.365 ns.
 
 10.2 SRAM read path
 -------------------

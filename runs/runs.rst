@@ -103,6 +103,11 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           | and      |                   | window) |          |        |          |     | port skew miss; not  |
 |     |                           | e6fa06c  |                   |         |          |        |          |     | kept as the layout   |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r24 | `r24_release`_            | a97ffea  | GDS from an empty | -0.138  | \-       | -0.020 | 0        | \-  | port registers on    |
+|     |                           |          | build, whole      | (tx     |          | (output|          |     | the domain's mean;   |
+|     |                           |          | sign-off (DRC     | window) |          | hold)  |          |     | core +0.365 ns       |
+|     |                           |          | running)          |         |          |        |          |     |                      |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -115,3 +120,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r15_frozen_outline: r15_frozen_outline.rst
 .. _r19_sizing: r19_sizing.rst
 .. _r22_clock_gates: r22_clock_gates.rst
+.. _r24_release: r24_release.rst

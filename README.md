@@ -7,107 +7,102 @@ block of standard cells and twelve 512 x 64 SRAMs inside a 100-pad ring, with it
 117.5 MHz. The RTL is frozen at commit b8f5c14, with one later change from a report (per-collar BIST
 stages, commit 5d028d4).
 
-**The design is not signed off.** The last whole sign-off of a complete layout, run r19 at commit ab2ba2e,
-ended in SIGNOFF OPEN: 25 checks passed, DRC and LVS clean, and every failing item (the link transmit
-window, one gated clock's pin slew, the bidirectional pads' load and the command's top-layer count) is on
-the pending list. The first run from an empty build folder, r22 at commit 2e59afd, failed sign-off's
-parasitics check on one spare tie net that the router left in two parts (run r22's record, section 2).
-The flow at the head of this repository (run r23) routes such nets again and moves clock gates to their
-registers; its partial sign-off passed parasitics and cut the clock
-skew, and failed the link port-skew item (run r22's record, section 3). The own clock skew check
-fails on r19. Every miss is listed under Status.
+**The design is not signed off.** The layout of record is run r24: `make signoff` from an empty build
+folder in a clean clone of commit a97ffea (runs/r24_release.rst). Its sign-off has passed every check
+but DRC, which is still running in that clone, with these open items on the pending list: the link
+transmit window (-0.138 ns at slow), one PCI-X output hold (`pcix_par`, -0.020 ns at fast), clock pin
+slew at typical (191 ps on 27 pins), the bidirectional pads' load and the command's top-layer count.
+Parasitics, LVS, IR, power and the link port registers pass. Release 1.0 has not been made: the
+`pcix_par` hold miss is new in r24 and has had one fix, in the flow at the head of this repository
+(`flow/port_hold.tcl`), which no whole run has used yet. Every miss is listed under Status.
 
-![Routed layout of run r19](runs/route_r19.png)
+![Routed layout of run r24](runs/route_r24.png)
 
 ## Targets
 
 The table gives each target of the requirements with the figure measured on the final layout of run
-r19 (sign-off at commit ab2ba2e, flow of commit 693b0f7) unless another run is named. Timing is sign-off's, with extracted
-parasitics, 5% derates and the specification's uncertainties; setup at slow_1p08V_125C, hold at
-fast_1p32V_m40C unless marked.
+r24 (flow and sign-off at commit a97ffea, from an empty build folder) unless another run is named.
+Timing is sign-off's, with extracted parasitics, 5% derates and the specification's uncertainties; setup
+at slow_1p08V_125C, hold at fast_1p32V_m40C unless marked.
 
 | Target | Specification | Measured | Status | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.094 ns on the FIFO word path from `u_fifo_c2p_rd` to `u_pcix_if.ad_out[24]` under its 8 ns bound | met | r19, ab2ba2e |
-| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.023 ns at fast (`pcix_par` output hold, func and bist), registers +0.132 ns | met | r19, ab2ba2e |
-| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner and mode | met | r19, ab2ba2e |
-| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of each other (0.37 ns at slow, 0.42 ns at fast) | met | r19, ab2ba2e |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | -0.123 ns at slow on 7 pads; clock and data matched cell for cell, the rest is 5% derate on the 10 pF pads (runs/r15_frozen_outline.rst, section 5) | open | r19, ab2ba2e |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | `core_clk` register skew 0.834 ns at slow and 0.537 ns at typical (own check), `lnk_rx_clk` 1.445 ns at slow; banks early by design; port groups within 0.42 ns; clock pin slew 262 ps at typical on 51 pins of one gated clock | open | r19, ab2ba2e |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r19, ab2ba2e |
-| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift and BIST setup as func | see above | r19, ab2ba2e |
-| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains (6 x 1,729, 2,202, 493 cells); zero-delay shift passes (5,059 bits); SDF shift and capture at slow and fast pass (5,058 and 12,556 bits) with no timing-check message | met | r19, ab2ba2e |
-| Memory BIST | March C- over twelve banks from the configuration register | passes on the final netlist in 41.8 us (zero delay); with SDF at slow and fast 43.8 and 43.9 us, no timing-check message, and a forced fault is reported for its bank alone | met | r19, ab2ba2e |
-| Starting core utilization | 52% | 52.2% at the floorplan, 63.3% final | met | r19, ab2ba2e |
-| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r19, ab2ba2e |
-| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal1 to Metal5 (`scripts/check_top_layer.py`; sign-off's item counts the bond pads' pins, a `tool:` row) | met by own check | r19, ab2ba2e |
-| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.49%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r19, ab2ba2e |
-| Current density | under 70% of the technology LEF's limit | 28.2% of the LEF limit at worst (Metal1) | met | r19, ab2ba2e |
-| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 134.6 um of one | met | r19, ab2ba2e |
-| Decaps | one in every row gap that holds one | 24,747 of 24,747 row gaps wide enough hold one | met | r19, ab2ba2e |
-| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, which the worst FIFO word path (+0.094 ns) does not reach against its measured 0.12 ns (specification 8.5) | open on one path | r17, r19 |
-| DRC | clean, density and antennas included, no waiver | clean (863 rules and density); the kit's recommended Pad.fR rule marks every bond pad where it meets its I/O cell, inside cells that sign-off reads as black boxes | met | r19, ab2ba2e |
-| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O fillers are black boxes) | met | r19, ab2ba2e |
-| Power | measured on the sustained workload | 178.5 mW at typical on the sustained workload (136.4 mW in the pads) | recorded | r19, ab2ba2e |
+| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.365 ns on the FIFO word path from `u_fifo_c2p_rd` to `u_pcix_if.ad_out[10]` under its 8 ns bound | met | r24, a97ffea |
+| Hold at fast and slow, every mode | 50 ps uncertainty | registers met at every mode and corner (worst +0.082 ns at fast, into bank hsc0); output `pcix_par` -0.020 ns at fast (func, bist) | open | r24, a97ffea |
+| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | setup met at every corner; output hold missed on `pcix_par` by 0.020 ns at fast, the next output +0.051 ns | open | r24, a97ffea |
+| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off), 2.60 to 2.80 ns at slow against a domain spread of 2.44 to 3.00 ns (own check) | met | r24, a97ffea |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | -0.138 ns at slow on 7 pads and -0.001 ns at typical on one; clock and data matched cell for cell, the rest is 5% derate on the 10 pF pads (runs/r15_frozen_outline.rst, section 5) | open | r24, a97ffea |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | `core_clk` insertion 3.381 ns at slow, register skew 0.766 ns at slow, 0.480 ns at typical and 0.319 ns at fast; `lnk_rx_clk` skew 0.567 ns at slow (own check); port groups within 0.38 ns; bank offset 0.13 to 0.29 ns; banks early by design; clock pin slew 191 ps at typical on 27 pins | open | r24, a97ffea |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r24, a97ffea |
+| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.365 ns, shift hold +0.082 ns | see above | r24, a97ffea |
+| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains (6 x 1,729, 2,202, 494 cells); SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message; the zero-delay shift check of r24 runs after the sign-off command and had not run at this commit | met | r24, a97ffea |
+| Memory BIST | March C- over twelve banks from the configuration register | with SDF at fast 43.9 us, no timing-check message, and a forced fault reported for its bank alone; at slow the result is right (43.8 us) but five setup messages at link registers when `LINK_DISABLE` asserts the link reset fail the run; the zero-delay run of r24 had not run at this commit | open at slow | r24, a97ffea |
+| Starting core utilization | 52% | 52.2% at the floorplan, 63.2% final | met | r24, a97ffea |
+| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r24, a97ffea |
+| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal1 to Metal5 (`scripts/check_top_layer.py`: 63,187 routed signal nets) (sign-off's item counts the bond pads' pins, a `tool:` row) | met by own check | r24, a97ffea |
+| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.48%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r24, a97ffea |
+| Current density | under 70% of the technology LEF's limit | 35.5% of the LEF limit at worst (Metal1) | met | r24, a97ffea |
+| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 133.0 um of one | met | r24, a97ffea |
+| Decaps | one in every row gap that holds one | 24,447 of 24,447 row gaps wide enough hold one | met | r24, a97ffea |
+| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.365 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r24, a97ffea |
+| DRC | clean, density and antennas included, no waiver | running in the r24 clone at this commit (r19 and r22 were clean on the same deck) | not yet known | r24, a97ffea |
+| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O fillers are black boxes) | met | r24, a97ffea |
+| Power | measured on the sustained workload | 179.3 mW at typical on the sustained workload (136.3 mW in the pads), summed from sign-off's per-instance figures | recorded | r24, a97ffea |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 41,702 placed logic cells and flops at `OUTSTANDING` 16 (`make cell-count`); sign-off's size limit of 1.5 times the plan is met | over the plan | r17; c465d8a |
-| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r19, ab2ba2e |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 10 of 10 runs; 29 of 30 and 19 of 20 mutants caught (two survivors in `signoff/pending`); 98.1% of lines, 97.0% of branches | met, survivors open | r19, ab2ba2e |
-| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r19, ab2ba2e |
+| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r24, a97ffea |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors noted by sign-off and listed in `signoff/pending`); 98.0% of lines, 96.6% of branches | met | r24, a97ffea |
+| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); r24's four-state reset check had not run at this commit | met | r24, a97ffea |
 
 ## Status
 
 Closed: the RTL with its bench, reference model, protocol models, mutants and coverage; constraints
-for the func, shift and bist modes; the flow from synthesis through scan, the placed clock trunk, global
-and detailed routing, the routed-database ECO and two sizing stages on corner-scaled extractions,
-antenna repair, decaps, seal ring and fill to a GDS on the frozen outline; the hand-off views
-(`make handoff`) with the timed scan and BIST simulations of the final netlist, and the generated pad
-list. Setup and hold in every mode, the PCI-X and link receive budgets, antennas, crossings,
-equivalence, power, placement and the die goal pass sign-off in r19 and r22; parasitics passed in r19
-and failed in r22 on one net.
+for the func, shift and bist modes; the flow from synthesis through scan, the placed clock trunk with
+clock gates at their registers, global and detailed routing, the routed-database ECO and two sizing
+stages on corner-scaled extractions, antenna repair, decaps, seal ring and fill to a GDS on the frozen
+outline; the hand-off views (`make handoff`, 16 views, LEF and three Liberty models loaded back) with the
+timed scan and BIST simulations of the final netlist, and the generated pad list. In r24, from an empty
+build folder, core setup in every mode, register hold, the PCI-X input budgets, the link receive budgets
+and port registers, parasitics, antennas, crossings, equivalence, LVS, IR, power, placement and the die
+goal pass sign-off.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The link transmit window, -0.123 ns at slow on 7 pads: clock and data are matched cell for cell, and
-  5% derates on the 10 pF pads and on the shared receive-clock path take about 0.67 ns of the 0.9 ns
-  budget, so the rest is a question of the specification's budget.
-- Clock pin slew at typical, 262 ps on 51 registers of one gated clock in `u_pcix_rx`, which stand on
-  both sides of Row M, 500 um from their tree buffer.
+- The link transmit window, -0.138 ns at slow on 7 pads and -0.001 ns at typical on one: clock and
+  data are matched cell for cell, and 5% derates on the 10 pF pads and on the shared receive-clock path
+  take about 0.67 ns of the 0.9 ns budget, so the rest is a question of the specification's budget
+  (attempts r08, r15, r19).
+- `pcix_par` output hold, -0.020 ns at fast in r24 (0.023 ns met in r19): the ECO's hold repair left
+  it at -0.025 ns (RSZ-0064), since it puts no cell ahead of a port. `flow/port_hold.tcl`, added after
+  r24, puts delay cells at the pad input of each output whose hold stays under the ECO's margin; on r24's
+  sized database it took `pcix_par` to +0.15 ns with 3.36 ns of setup left, but no whole run has used it.
+- Clock pin slew at typical, 191 ps on 27 pins in r24 (worst `u_tlp_tx.c_ro`), not yet read; in r19
+  262 ps on 51 registers of one gated clock in `u_pcix_rx` (attempts r20, r21 and r23).
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
-- The own clock check: `core_clk` register skew 0.834 ns at slow and 0.537 ns at typical over the
-  specification's 0.5 ns, and the link domain's 1.445 ns between the receive registers at the pads and the
-  rest of the domain. Two attempts on the gated clock's slew at the tree stage (runs r20, r21) were not
-  kept (runs/r19_sizing.rst, sections 7 and 8); a third, run r23, brought the skew to 0.717 ns (core) and
-  0.543 ns (link) at slow and the slew to 204 ps on 32 pins, and broke the link port-skew item.
-- The fill's load on one path: the worst FIFO word path keeps +0.094 ns against the 0.12 ns that
-  grounded fill costs such paths (specification, section 8.5).
-- Parasitics in r22: `spare_115_low2` extracted in two parts. The final stage now routes such nets
-  again; r23's partial sign-off passed parasitics, and no whole sign-off has run with it.
-- r22's timed BIST simulation at slow: one setup message at the second stage of
-  `u_fifo_lnk_rx.u_write_peer` during the reset sequence (cause not read); scan and fast runs passed.
+- The own clock check: `core_clk` register skew 0.766 ns at slow against the specification's 0.5 ns (0.480 ns at typical), and the link domain's 0.567 ns at slow. Runs r19 (0.834 ns), r23 (gates at their registers, 0.717 ns) and r24 (0.766 ns) tried it; r24's late groups were not read.
+- The timed BIST simulation at slow: five setup messages at 0.815 us on link-domain registers
+  (`u_lnk_if.tx_state`, `tx_fall_frame`, `low_last`, `u_fifo_lnk_tx.read_gray[1]`), as at the second
+  stage of `u_fifo_lnk_rx.u_write_peer` at 0.81 us in r22. That is when the bench's write of
+  `LINK_DISABLE` reaches the link domain, whose reset it asserts asynchronously (`gorse_core.sv`,
+  `link_reset_in_n`); the flagged registers are under that reset, and the cells' models check setup
+  whatever the reset. This is read from the RTL and the message times, not from the waveforms, and the
+  run stays a fail.
 - Two surviving mutants that no legal stimulus can show (listed in `signoff/pending` with the reason).
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's and r19's layouts, and the same in
-  r22); `scripts/check_top_layer.py` stands in for it and passes.
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's, r19's and r24's layouts);
+  `scripts/check_top_layer.py` stands in for it and passes.
 
-The whole sign-off of r19 ran in a clean clone at commit ab2ba2e whose build folder held r19's stages.
-Run r22 then ran `make signoff` from an empty build folder at commit 2e59afd (runs/r22_clock_gates.rst):
-its layout differs from r19's in detail, and sign-off failed its parasitics check on `spare_115_low2`,
-whose extraction fell into two parts although LVS found the wire whole. The final stage now routes each
-such net again; this was tried on r22's databases and in r23, not yet in a whole run. Run r23 (the flow at the head
-of this repository: clock gates moved to their registers and split where these lie over 500 um apart, and
-the link tree built by edge) went through the whole flow and a partial sign-off: parasitics passed with
-the split net routed again, `core_clk` skew fell to 0.717 ns at slow (0.443 ns at typical) and the link
-domain's to 0.543 ns, clock pin slew to 204 ps on 32 pins, but sign-off's link port-skew item, which r19
-and r22 passed, failed at 0.90 ns against 0.6, since the rising half of the link tree now runs later than
-the port registers. r23 is not the layout of record, and its DRC, LVS, IR and power were not run.
-A stricter copy of the kit's antenna deck, which counts out
-drivers that only a higher metal joins, marked one net of r19's GDS (a hold buffer's input at a
-cumulative ratio of 202.1 against 200); sign-off and the kit's own deck pass it. The cell
-count is 31% over the plan of about 32,000. Possible defects found by reading the interface
-documents and not yet tested or changed in the RTL: tag generation can repeat across reset sequences, a
-short `pcix_rst_n` or `lnk_rst_n` pulse can let an old read through, clearing `LINK_DISABLE` during BIST
-corrupts the device's posted writes, a host split completion of the wrong length is not detected, and a
-read while the link is held down reports the wrong message index.
+Run r24 is the first whole run of this flow from an empty build: r22 (commit 2e59afd) failed sign-off's
+parasitics check on a tie net that the router left in two parts, which the final stage now routes
+again (r24: one net), and r23 moved clock gates to their registers and built the link tree by edge but
+put the link receive port registers 0.90 ns from the domain's mean, which r24's common delay cell
+brought inside the 0.6 ns (runs/r24_release.rst, section 1). A stricter copy of the kit's antenna deck,
+which counts out drivers that only a higher metal joins, marked one net of r19's GDS (a hold buffer's
+input at a cumulative ratio of 202.1 against 200); sign-off and the kit's own deck pass it, and it was
+not run on r24. The cell count is 31% over the plan of about 32,000. Possible defects found by reading
+the interface documents and not yet tested or changed in the RTL: tag generation can repeat across
+reset sequences, a short `pcix_rst_n` or `lnk_rst_n` pulse can let an old read through, clearing
+`LINK_DISABLE` during BIST corrupts the device's posted writes, a host split completion of the wrong
+length is not detected, and a read while the link is held down reports the wrong message index.
 
 ## Use
 
@@ -128,9 +123,10 @@ sign-off command `signoff`, which the project needs for every check that it sign
 | `make cell-count` | cells by unit and kind of the placed database |
 | `make model` | the two protocol models (outside CI) |
 
-A whole `make signoff` from an empty build folder takes about four hours at eight threads: the flow
-about 100 minutes with the ECO and both sizing passes, the sign-off command about two hours, most of it
-in DRC.
+A whole `make signoff` from an empty build folder took about six and a half hours in run r24 at
+`FLOW_THREADS=14 THREADS=14`: the flow 243 minutes (detailed route 55, the ECO 95), the sign-off command
+over two hours, most of it in DRC. The hand-off views take 4 minutes and the timed simulations
+(`make handoff-sims`, which needs `make handoff-tools` once for GPL Cver) about 20.
 
 ## Documents
 
