@@ -91,6 +91,14 @@ the capacitance items of the bidirectional pads and the repeated mode items left
             fail top_layer: 74 nets above Metal5: core_clk on TopMetal2 at 4363.000 1239.000 um, ...
     PASS  lvs          25 of 25 items passed, 2665 s
 
+The 27 clock pins over 150 ps at typical, read on the final database and the typical extraction with
+the func constraints (a script of the build folder): 8 on two tree-builder leaves of ``u_tlp_tx``'s
+``c_fields`` gate, ``sg13g2_buf_16`` each with four registers that span y = 871 to 1174 um, across Row M
+(up to 191 ps); 10 on leaves of ``u_seq_table`` entry gate copies (150 to 188 ps); and the 9 link receive
+port registers on ``lnk_rx_port_rise_0`` (``sg13g2_buf_4``) and ``lnk_rx_port_fall_0``
+(``sg13g2_inv_4``), 152 to 156 ps. The first class is r19's cause again: the gate split works on the
+span of a gate's registers, not on the side of Row M. The last wants the 8x drivers.
+
 Every other check that had ended by then passed (lock, design, size, placement, structure, antenna,
 equiv, bench, crossings, corners, grid, exceptions, constrained, sdc, coverage, macros, gatesim, power,
 rtl). The link receive port registers, 0.90 ns from the domain's mean in r23, now pass ``port_skew``.

@@ -75,8 +75,12 @@ Open, each in `signoff/pending` with its figure and cause:
   it at -0.025 ns (RSZ-0064), since it puts no cell ahead of a port. `flow/port_hold.tcl`, added after
   r24, puts delay cells at the pad input of each output whose hold stays under the ECO's margin; on r24's
   sized database it took `pcix_par` to +0.15 ns with 3.36 ns of setup left, but no whole run has used it.
-- Clock pin slew at typical, 191 ps on 27 pins in r24 (worst `u_tlp_tx.c_ro`), not yet read; in r19
-  262 ps on 51 registers of one gated clock in `u_pcix_rx` (attempts r20, r21 and r23).
+- Clock pin slew at typical, 191 ps on 27 pins in r24: 8 on two leaves of `u_tlp_tx`'s `c_fields` gate
+  whose registers stand on both sides of Row M (y 871 to 1174 um), 10 on leaves of `u_seq_table` entry
+  gate copies, and the 9 link receive port registers at 152 to 156 ps on their `sg13g2_buf_4` and
+  `sg13g2_inv_4` drivers; in r19 262 ps on 51 registers of one gated clock in `u_pcix_rx`, also across
+  Row M (attempts r20, r21 and r23). Gates are split by the span of their registers, not yet by the side
+  of Row M.
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
 - The own clock check: `core_clk` register skew 0.766 ns at slow against the specification's 0.5 ns (0.480 ns at typical), and the link domain's 0.567 ns at slow. Runs r19 (0.834 ns), r23 (gates at their registers, 0.717 ns) and r24 (0.766 ns) tried it; r24's late groups were not read.
 - The timed BIST simulation at slow: five setup messages at 0.815 us on link-domain registers
