@@ -515,8 +515,10 @@ The core clock enters from its pad at the east end, level with the north edge of
 |                    | loads split in halves along the longer side.                                  |
 +--------------------+-------------------------------------------------------------------------------+
 
-Before the trunk is built, each clock gate is moved to the centre of its registers. A gate whose
-registers span more than 500 um is split: its registers are halved along the longer side until each group
+Before the trunk is built, each clock gate is moved to the centre of its registers. A gate with
+registers on both sides of Row M's centre line is first split by side, whatever their number, since the
+banks of Row M lie between them (run r24's latest clock pins, 191 ps at typical, were such a gate's
+leaves). A gate whose registers span more than 500 um is then split: its registers are halved along the longer side until each group
 spans at most 500 um or a half would hold fewer than four, and each group beyond the first gets a copy of
 the gate on the same clock, enable and test enable (184 copies of 342 gates in run r23). A gate placed
 where its enable logic pulled it stood up to 500 um from its registers and gave the latest clock pins, and
@@ -583,8 +585,9 @@ enable, which the enable paths give up from their period.
 builder makes from the pad.
 
 The link's receive registers are placed at their pads, just inside Row N's banks, and clocked from the
-``lnk_rx_clk`` pad through one common ``sg13g2_dlygate4sd3_1``, then by two ``sg13g2_buf_4`` for the
-rising edge and two ``sg13g2_inv_4`` for the falling edge. Sign-off holds the registers of a port path
+``lnk_rx_clk`` pad through one common ``sg13g2_dlygate4sd3_1``, then by two ``sg13g2_buf_8`` for the
+rising edge and two ``sg13g2_inv_8`` for the falling edge (the 4x cells of run r24 gave their registers
+152 to 156 ps of clock slew at typical). Sign-off holds the registers of a port path
 within 0.6 ns of the mean clock arrival over their domain. In run r23, without the common cell, they were
 clocked 1.69 to 2.05 ns after the pad at the slow corner against a domain mean of 2.591 ns, which the
 domain's delay cell, root buffers and local trees set; the common cell adds about 0.6 ns at the slow

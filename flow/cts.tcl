@@ -53,7 +53,28 @@ proc iterm_y {iterm} {
     return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc gate_groups {loads span} {
+# In run r24 the latest clock pins (191 ps at typical) were two leaves of
+# u_tlp_tx's c_fields gate whose registers stood on both sides of Row M
+# (y 871 to 1174 um), as u_pcix_rx's write gate in r19: the banks of Row M
+# lie between them. So a gate's registers are first split by the side of
+# Row M's centre line, whatever their number, and then by span.
+set row_m_bottom {}
+set row_m_top    {}
+dict for {bank inst} [find_banks] {
+    if {[dict get $bank_plan $bank row] ne "M"} continue
+    lappend row_m_bottom [microns [[$inst getBBox] yMin]]
+    lappend row_m_top    [microns [[$inst getBBox] yMax]]
+}
+set ::row_m_centre [expr {([tcl::mathfunc::min {*}$row_m_bottom] + [tcl::mathfunc::max {*}$row_m_top]) / 2.0}]
+
+proc gate_groups {loads span {sides 1}} {
+    if {$sides} {
+        set south [lmap iterm $loads {expr {[iterm_y $iterm] < $::row_m_centre ? $iterm : [continue]}}]
+        set north [lmap iterm $loads {expr {[iterm_y $iterm] >= $::row_m_centre ? $iterm : [continue]}}]
+        if {[llength $south] && [llength $north]} {
+            return [concat [gate_groups $south $span 0] [gate_groups $north $span 0]]
+        }
+    }
     set xs [lmap iterm $loads {iterm_x $iterm}]
     set ys [lmap iterm $loads {iterm_y $iterm}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -67,8 +88,8 @@ proc gate_groups {loads span} {
     }
     set sorted [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
-                   [gate_groups [lrange $sorted $half end] $span]]
+    return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $span 0] \
+                   [gate_groups [lrange $sorted $half end] $span 0]]
 }
 
 proc place_at_centre {inst loads} {

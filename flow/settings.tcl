@@ -225,8 +225,10 @@ set link_transmit_ports {
 set link_tree_buffer        sg13g2_buf_16
 set link_port_delay         {sg13g2_dlygate4sd3_1}
 set link_rise_delay         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
-set link_rise_driver        sg13g2_buf_4
-set link_fall_driver        sg13g2_inv_4
+# 4x drivers left the port registers at 152 to 156 ps of clock slew at
+# typical in run r24, against 150
+set link_rise_driver        sg13g2_buf_8
+set link_fall_driver        sg13g2_inv_8
 set link_select_buffer      sg13g2_buf_16
 set link_select_offset      20.0
 set link_mux_cell           sg13g2_mux2_2

@@ -233,3 +233,35 @@ late groups were not read.
   four-state check on the final netlist) follow it and had not run.
 - The strict antenna deck (r22's record, section 4) was not run on r24's GDS.
 - A whole run with ``flow/port_hold.tcl``.
+
+8 Run r25: gates split by the side of Row M, 8x link port drivers (tree stage and global route)
+================================================================================================
+
+From section 3's reading of the slew misses, two changes: ``flow/cts.tcl`` splits each clock gate's
+registers first by the side of Row M's centre line, whatever their number, and then by span as before;
+``flow/settings.tcl`` gives the link receive port registers ``sg13g2_buf_8`` and ``sg13g2_inv_8``
+drivers. Run r25 ran the tree stage and global route by hand (``openroad -threads 6`` on each stage
+script, since a changed ``settings.tcl`` makes the flow's make rerun every stage) on r24's placement:
+
++-----------------------------------------------+----------------------+----------------------+
+| Figure                                        | r24                  | r25                  |
++===============================================+======================+======================+
+| Gates moved, copies                           | 342, 184             | 342, 191             |
++-----------------------------------------------+----------------------+----------------------+
+| ``u_tlp_tx.u_c_fields_gate``: first group     | y = 1164 um, with    | y = 900 um, south    |
+|                                               | registers on both    | of Row M; copies at  |
+|                                               | sides of Row M       | 1244 and 1278 um     |
++-----------------------------------------------+----------------------+----------------------+
+| Register clock pins over 150 ps at typical,   | 1 (164 ps)           | 1 (161 ps)           |
+| tree stage, placement estimate                |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+| Setup WNS core / PCI-X, global route          | +0.048 / -0.145 ns   | -0.134 / -0.150 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| Global-route overflow                         | 0                    | 0                    |
++-----------------------------------------------+----------------------+----------------------+
+
+The placement estimate does not show the routed slew of a leaf across Row M (r24's leaves were within the
+limit there too), so the change can only be judged after routing. The core path of r25 at -0.134 ns is one
+endpoint, ``u_pcix_rx.head[63]`` to ``u_pcix_rx.slot[0]``, not read here; the ECO has repaired paths of
+this size in every run since r19. r25 was not routed, and the flow at the head of this repository holds
+both changes without a routed run.

@@ -108,6 +108,10 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | sign-off (DRC     | window) |          | hold)  |          |     | core +0.365 ns       |
 |     |                           |          | running)          |         |          |        |          |     |                      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r25 | `r24_release`_            | r24's    | global route      | -0.134  | -0.140   | +0.057 | 0        | \-  | gates split by the   |
+|     | (section 8)               | placement| (by hand), not    |         |          |        |          |     | side of Row M; 8x    |
+|     |                           | and HEAD | routed            |         |          |        |          |     | link port drivers    |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst

@@ -14,7 +14,8 @@ transmit window (-0.138 ns at slow), one PCI-X output hold (`pcix_par`, -0.020 n
 slew at typical (191 ps on 27 pins), the bidirectional pads' load and the command's top-layer count.
 Parasitics, LVS, IR, power and the link port registers pass. Release 1.0 has not been made: the
 `pcix_par` hold miss is new in r24 and has had one fix, in the flow at the head of this repository
-(`flow/port_hold.tcl`), which no whole run has used yet. Every miss is listed under Status.
+(`flow/port_hold.tcl`), which no whole run has used yet; the head also holds run r25's clock tree
+changes, routed in no run. Every miss is listed under Status.
 
 ![Routed layout of run r24](runs/route_r24.png)
 
@@ -79,8 +80,9 @@ Open, each in `signoff/pending` with its figure and cause:
   whose registers stand on both sides of Row M (y 871 to 1174 um), 10 on leaves of `u_seq_table` entry
   gate copies, and the 9 link receive port registers at 152 to 156 ps on their `sg13g2_buf_4` and
   `sg13g2_inv_4` drivers; in r19 262 ps on 51 registers of one gated clock in `u_pcix_rx`, also across
-  Row M (attempts r20, r21 and r23). Gates are split by the span of their registers, not yet by the side
-  of Row M.
+  Row M (attempts r20, r21 and r23). The flow at the head of this repository now splits each gate's registers
+  by the side of Row M first and gives the port registers 8x drivers (run r25, judged only at the tree
+  stage and global route, where the core's worst path read -0.134 ns on one endpoint).
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
 - The own clock check: `core_clk` register skew 0.766 ns at slow against the specification's 0.5 ns (0.480 ns at typical), and the link domain's 0.567 ns at slow. Runs r19 (0.834 ns), r23 (gates at their registers, 0.717 ns) and r24 (0.766 ns) tried it; r24's late groups were not read.
 - The timed BIST simulation at slow: five setup messages at 0.815 us on link-domain registers
