@@ -153,7 +153,9 @@ with 3.36 ns of setup; the four ``pcix_cbe_n`` outputs (+0.10 ns) have no pad in
 script reads and were left. The first version read timing paths after a later query had freed them and
 stopped the ECO with a segmentation fault; the script now reads each path out whole first. A rerun of
 r24's ECO stage with the script (sourced after the transmit paths' exception was lifted, where the
-committed ECO sources it before) put 13 cells in. No whole run has used it.
+committed ECO sources it before) put 13 cells in over three rounds, three of them ahead of ``pcix_par``'s output
+enable, which it found at -0.025, +0.066 and +0.150 ns (setup 3.89 ns before the first), and was stopped during its detailed routing to leave the machine to
+sign-off's DRC, so its routed figures were not read. No whole run has used the script.
 
 5 Hand-off views and timed simulations
 ======================================
