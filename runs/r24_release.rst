@@ -229,8 +229,11 @@ late groups were not read.
 7 Not run at this record
 ========================
 
-- DRC was still running in the r24 clone when this record was written, and with it the end of the
-  sign-off run: its verdict line and ``runs/signoff.csv`` come from that run's end.
+- DRC had not ended when this record was committed. Its decks density, front, wells and extra1 to
+  extra5 had ended with no marker, the back deck with 1,484 markers of the kit's recommended Pad.fR rule
+  (942 on Metal2, 142 on TopMetal2, 100 on each of Metal3 to TopMetal1), and extra0 was still running
+  after 2 h 48 min. So the sign-off run has no verdict line and wrote no ``runs/signoff.csv`` record;
+  the file in ``runs/`` is still r22's.
 - The zero-delay own checks that ``make signoff`` runs after the command (scan shift, BIST and the
   four-state check on the final netlist) follow it and had not run.
 - The strict antenna deck (r22's record, section 4) was not run on r24's GDS.

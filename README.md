@@ -8,11 +8,13 @@ block of standard cells and twelve 512 x 64 SRAMs inside a 100-pad ring, with it
 stages, commit 5d028d4).
 
 **The design is not signed off.** The layout of record is run r24: `make signoff` from an empty build
-folder in a clean clone of commit a97ffea (runs/r24_release.rst). Its sign-off has passed every check
-but DRC, which is still running in that clone, with these open items on the pending list: the link
+folder in a clean clone of commit a97ffea (runs/r24_release.rst). Of its sign-off checks, every one that
+had ended when this was committed passed, or failed only on items of the pending list: the link
 transmit window (-0.138 ns at slow), one PCI-X output hold (`pcix_par`, -0.020 ns at fast), clock pin
 slew at typical (191 ps on 27 pins), the bidirectional pads' load and the command's top-layer count.
-Parasitics, LVS, IR, power and the link port registers pass. Release 1.0 has not been made: the
+Parasitics, LVS, IR, power and the link port registers pass. DRC had not ended, so the run has no
+verdict line and no `runs/signoff.csv` record (the file holds r22's), and the own zero-delay simulations
+that follow the command had not run. Release 1.0 has not been made: the
 `pcix_par` hold miss is new in r24 and has had one fix, in the flow at the head of this repository
 (`flow/port_hold.tcl`), which no whole run has used yet; the head also holds run r25's clock tree
 changes, routed in no run. Every miss is listed under Status.
@@ -46,7 +48,7 @@ at slow_1p08V_125C, hold at fast_1p32V_m40C unless marked.
 | Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 133.0 um of one | met | r24, a97ffea |
 | Decaps | one in every row gap that holds one | 24,447 of 24,447 row gaps wide enough hold one | met | r24, a97ffea |
 | Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.365 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r24, a97ffea |
-| DRC | clean, density and antennas included, no waiver | running in the r24 clone at this commit (r19 and r22 were clean on the same deck) | not yet known | r24, a97ffea |
+| DRC | clean, density and antennas included, no waiver | not ended at this commit: of the command's DRC decks, density, front, wells and five of six extra decks had ended with no marker, the back deck with 1,484 markers of the kit's recommended Pad.fR rule at the bond pads (as in r19, whose DRC passed), and the last extra deck was still running after 2 h 48 min | not yet known | r24, a97ffea |
 | LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O fillers are black boxes) | met | r24, a97ffea |
 | Power | measured on the sustained workload | 179.3 mW at typical on the sustained workload (136.3 mW in the pads), summed from sign-off's per-instance figures | recorded | r24, a97ffea |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 41,702 placed logic cells and flops at `OUTSTANDING` 16 (`make cell-count`); sign-off's size limit of 1.5 times the plan is met | over the plan | r17; c465d8a |
