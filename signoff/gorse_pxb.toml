@@ -28,6 +28,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# ---------------------------------------------------------------- decks
+# The kit's extra rule decks are left out, as the command's release leaves
+# them out for a design of over 10,000 cells; on run r24's GDS the first of
+# them had not ended after three hours. The verdict line prints it.
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------- macros
 # The bench's bank model runs the kit's array and adds an injectable stuck
 # read-data bit and a check of the macro's rule around A_BIST_EN changes.
