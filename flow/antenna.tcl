@@ -51,11 +51,40 @@ proc clear_filler_near_pins {report clearance_x clearance_y} {
     puts "filler removed beside [expr {[llength $names] / 3}] antenna pins: $removed"
 }
 
+# The diodes are legalized inside repair_antennas, where only the cleared
+# sites are free. In run r26 the ECO's second round found no site for one
+# diode (DPL-0036). Such a round's diodes are taken out again, the filler is
+# cleared over a wider box, and the repair runs once more. A round that
+# legalizes at once is unchanged.
+proc repair_antennas_with_room {report} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    if {![catch {repair_antennas} message]} return
+    if {![string match *DPL-0036* $message]} {
+        error $message
+    }
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    foreach inst $added {
+        odb::dbInst_destroy $inst
+    }
+    puts "antenna: no site for a diode (DPL-0036); [llength $added] diodes of the round taken out, filler cleared 40 x 12 um"
+    clear_filler_near_pins $report 40.0 12.0
+    repair_antennas
+}
+
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set antenna_report [report_file ${antenna_stage}_antennas_$round.rpt]
     if {![check_antennas -report_file $antenna_report]} break
     clear_filler_near_pins $antenna_report 10.0 4.0
-    repair_antennas
+    repair_antennas_with_room $antenna_report
     filler_placement $filler_masters
     check_placement -verbose
     detailed_route {*}$route_args -output_drc [report_file ${antenna_stage}_drc_$round.rpt]
