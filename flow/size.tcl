@@ -40,6 +40,20 @@ set size_setup_margin 0.35
 set size_slew_share   0.8
 
 set block [ord::get_db_block]
+
+# When repair_antennas stops in its legalization (DPL-0036), as in run r26's
+# ECO before flow/antenna.tcl takes the round's diodes out and repairs again,
+# the placer leaves every standard cell FIRM, and the legalization below then
+# moves none of the resized cells. Standard cells that are FIRM are made
+# PLACED again; pads, bond pads and banks keep their status.
+set freed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || ![string match CORE* [[$inst getMaster] getType]]} continue
+    $inst setPlacementStatus PLACED
+    incr freed
+}
+puts "size: $freed standard cells FIRM on input, made PLACED"
+
 array set before {}
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
