@@ -112,6 +112,10 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     | (section 8)               | placement| (by hand), not    |         |          |        |          |     | side of Row M; 8x    |
 |     |                           | and HEAD | routed            |         |          |        |          |     | link port drivers    |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r26 | `r26_release`_            | 01d7a7e, | GDS from an empty | \-      | \-       | \-     | 0        | \-  | ECO and sizing       |
+|     |                           | 8bf88be, | build (ECO and    |         |          |        |          |     | stopped once each,   |
+|     |                           | 84e739d  | sizing resumed)   |         |          |        |          |     | fixed; in progress   |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -125,3 +129,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r19_sizing: r19_sizing.rst
 .. _r22_clock_gates: r22_clock_gates.rst
 .. _r24_release: r24_release.rst
+.. _r26_release: r26_release.rst

@@ -15,9 +15,11 @@ slew at typical (191 ps on 27 pins), the bidirectional pads' load and the comman
 Parasitics, LVS, IR, power and the link port registers pass. DRC had not ended, so the run has no
 verdict line and no `runs/signoff.csv` record (the file holds r22's), and the own zero-delay simulations
 that follow the command had not run. Release 1.0 has not been made: the
-`pcix_par` hold miss is new in r24 and has had one fix, in the flow at the head of this repository
-(`flow/port_hold.tcl`), which no whole run has used yet; the head also holds run r25's clock tree
-changes, routed in no run. Every miss is listed under Status.
+`pcix_par` hold miss is new in r24. Run r26 (runs/r26_release.rst), the whole flow and sign-off from
+an empty build folder with the `pcix_par` fix (`flow/port_hold.tcl`) and run r25's clock tree changes,
+stopped twice after routing (an antenna diode without a site in the ECO, and the cells that this left
+`FIRM` in the sizing stage); both are fixed in the flow, and r26 was in its sizing stages, going on from
+the ECO's database, when this was committed. Every miss is listed under Status.
 
 ![Routed layout of run r24](runs/route_r24.png)
 
@@ -86,14 +88,15 @@ Open, each in `signoff/pending` with its figure and cause:
   by the side of Row M first and gives the port registers 8x drivers (run r25, judged only at the tree
   stage and global route, where the core's worst path read -0.134 ns on one endpoint).
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
-- The own clock check: `core_clk` register skew 0.766 ns at slow against the specification's 0.5 ns (0.480 ns at typical), and the link domain's 0.567 ns at slow. Runs r19 (0.834 ns), r23 (gates at their registers, 0.717 ns) and r24 (0.766 ns) tried it; r24's late groups were not read.
+- The own clock check: `core_clk` register skew 0.766 ns at slow against the specification's 0.5 ns (0.480 ns at typical), and the link domain's 0.567 ns at slow. Runs r19 (0.834 ns), r23 (gates at their registers, 0.717 ns) and r24 (0.766 ns) tried it. In r24, 9,918 of 10,374 registers arrive within 0.43 ns (2.72 to 3.15 ns); 54 collar registers of the western banks arrive earlier and 402 registers behind clock gates later (runs/r26_release.rst, section 4).
 - The timed BIST simulation at slow: five setup messages at 0.815 us on link-domain registers
   (`u_lnk_if.tx_state`, `tx_fall_frame`, `low_last`, `u_fifo_lnk_tx.read_gray[1]`), as at the second
   stage of `u_fifo_lnk_rx.u_write_peer` at 0.81 us in r22. That is when the bench's write of
   `LINK_DISABLE` reaches the link domain, whose reset it asserts asynchronously (`gorse_core.sv`,
-  `link_reset_in_n`); the flagged registers are under that reset, and the cells' models check setup
-  whatever the reset. This is read from the RTL and the message times, not from the waveforms, and the
-  run stays a fail.
+  `link_reset_in_n`). Read in the waveforms of a repeat of r24's run (runs/r26_release.rst, section 3),
+  each flagged clock edge comes 0.26 to 0.95 ns after that register's own `RESET_B` has fallen, with its
+  output at the reset value; the kit's cell model and its Liberty both check setup on D whatever the
+  reset. The run stays a fail.
 - Two surviving mutants that no legal stimulus can show (listed in `signoff/pending` with the reason).
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
   on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's, r19's and r24's layouts);
