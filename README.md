@@ -7,6 +7,17 @@ block of standard cells and twelve 512 x 64 SRAMs inside a 100-pad ring, with it
 117.5 MHz. The RTL is frozen at commit b8f5c14, with one later change from a report (per-collar BIST
 stages, commit 5d028d4).
 
+**Run r26 (commit 84e739d, empty build, runs/r26_release.rst) ended after this text was drafted:** its
+sign-off verdict line is SIGNOFF FAIL on one item only, a pending row for clocks under which nothing fails
+any more (clock pin slew 115.75 ps at typical, 0 of 13,070 pins over 150 ps), and that row is removed at
+the commit that adds this paragraph; no whole sign-off has run since. Open in r26: the transmit window
+(-0.098 ns at slow on 6 pads, typical met), the bidirectional pads' load and the top-layer `tool:` item.
+DRC (extra rule decks left out, as at a release), LVS, IR (VDD 0.50%, VSS 0.42%), power (179.3 mW),
+core setup (+0.363 ns), hold (+0.094 ns) and the `pcix_par` output hold (worst output hold +0.167 ns)
+pass. Own layout check: core skew 0.521 ns and link skew 0.561 ns at slow against 0.5 (fail),
+utilization 0.522/0.633, spares 138.8 um, decaps, current density 33.4% (pass). The figures below are
+still r24's unless named. runs/signoff.csv is r26's record.
+
 **The design is not signed off.** The layout of record is run r24: `make signoff` from an empty build
 folder in a clean clone of commit a97ffea (runs/r24_release.rst). Of its sign-off checks, every one that
 had ended when this was committed passed, or failed only on items of the pending list: the link
