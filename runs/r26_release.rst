@@ -140,3 +140,37 @@ through 16 or 17 clock cells, as the middle band does, so the tails are not a di
 levels; their stage delays were not read one by one. The tree builder balances each gate's and each tap's
 subtree on its own, not against one another. Bringing the 456 registers of the tails inside the 0.43 ns
 of the rest was not tried in this run.
+
+5 Sign-off, own checks and hand-off
+===================================
+
+The flow ended with the final stage at 11:24 (``final: 0 nets routed again where the extraction split
+them``). ``signoff run signoff/gorse_pxb.toml -j 14 --record`` then took 65 minutes, DRC the longest
+(3,914 s)::
+
+    OPEN  electrical   19 of 28 items passed (bidirectional pads at 10.39 pF, pending row)
+    OPEN  slack        55 of 57 items passed
+            fail output_setup/func/slow_1p08V_125C: -0.098408 ns, lnk_rx_clk to lnk_tx_data[4]; 6 of 55 endpoints
+    FAIL  clocks       27 of 28 items passed
+            fail pending/*: nothing fails under the pending row gorse_pxb:clocks: remove the row
+    OPEN  routing      5 of 6 items passed (top_layer, tool: row)
+    PASS  drc          3 of 3 items passed (extra rule decks not run; 1,484 Pad.fR markers inside
+                       the kit's pad cells not counted)
+    SIGNOFF FAIL gorse_pxb (not signed off): 25 passed; failed: clocks; open: routing, slack, electrical
+
+Clock pin slew is 115.75 ps at typical (0 of 13,070 pins over 150 ps), so run r25's change closed that
+class; the ``clocks`` row of ``signoff/pending`` is removed after this run, and no whole sign-off has run
+since, so this run's verdict line stays FAIL. Core setup +0.363 ns (FIFO word path to ``ad_out[14]``),
+hold +0.094 ns, worst output hold +0.167 ns (``pcix_cbe_n[3]``), IR VDD 0.50% and VSS 0.42%, power
+179.3 mW; every other check passed. Own checks (``make own-checks``): scan shift 8 chains, 5,059 bits,
+pass; BIST 41.8 us, pass; four-state check pass; layout check fails on ``core_clk`` skew 0.521 ns and
+``lnk_rx_clk`` skew 0.561 ns at slow (budget 0.50), passes utilization (0.522, 0.633), spares (138.8 um),
+decaps (24,385 of 24,385), current density (33.4%) and top layer.
+
+Hand-off: the watcher of each of the run's three starts saw the parasitics line, so ``make handoff`` and
+``make handoff-sims`` ran three times, partly at once, in the same folders. The last ``make handoff``
+printed ``HANDOFF PASS 16 views``; of the simulations, two scan runs failed (``reference run: no flush
+result``, runs sharing one folder), and one set gave scan SDF pass at slow and fast (5,058 flush, 12,556
+captured bits, no message), BIST SDF pass at fast (43.9 us) and fail at slow on five timing-check
+messages as in r24 (section 3). The simulations were not run again alone. No layout picture of r26 was
+made, and the strict antenna deck was not run.
