@@ -112,9 +112,9 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     | (section 8)               | placement| (by hand), not    |         |          |        |          |     | side of Row M; 8x    |
 |     |                           | and HEAD | routed            |         |          |        |          |     | link port drivers    |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
-| r26 | `r26_release`_            | 01d7a7e, | GDS from an empty | \-      | \-       | \-     | 0        | \-  | ECO and sizing       |
-|     |                           | 8bf88be, | build (ECO and    |         |          |        |          |     | stopped once each,   |
-|     |                           | 84e739d  | sizing resumed)   |         |          |        |          |     | fixed; in progress   |
+| r26 | `r26_release`_            | 01d7a7e, | GDS, whole sign-  | -0.098  | \-       | +0.094 | 0        | 0   | FAIL on stale clocks |
+|     |                           | 8bf88be, | off (ECO, sizing  | (tx     |          |        |          |     | row only; slew and   |
+|     |                           | 84e739d  | resumed)          | window) |          |        |          |     | pcix_par pass        |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
