@@ -37,7 +37,8 @@ folder, since every run empties its folder first:
 
     signoff run signoff/gorse_pxb.toml -j 8 --out /var/cache/gorse/partial --only slack,clocks,electrical
 
-A whole run takes about two hours, most of it in DRC. Every miss stands in `signoff/pending` with its
+A whole run took 65 minutes at `-j 14` in run r26, most of it in DRC (the kit's extra rule decks left
+out, as `signoff/gorse_pxb.toml` sets). Every miss stands in `signoff/pending` with its
 figure and run; a row under which nothing fails must go.
 
 ## Records
