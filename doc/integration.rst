@@ -15,7 +15,7 @@ Gorse-PXB is handed over as a complete die, a PCIe-to-PCI-X reverse bridge in IH
 35 pads on each long edge and 15 on each end. The die as built is 4,468.32 x 2,090.34 um (9,340,308 um2),
 with the core of 3,757.92 x 1,379.70 um derived from 52% starting utilization in the `Specification`_,
 section 8.1. The behaviour at the pins is specified in the `Interface Specification`_. The figures of this
-document come from run r24, the whole flow and sign-off from an empty build folder, unless another run
+document come from run r26, the whole flow and sign-off from an empty build folder, unless another run
 is named. The layout is not signed off, and the misses are listed in the repository's README.
 
 .. _Specification: spec.rst
@@ -82,14 +82,14 @@ drop is sign-off's, at that power with ideal supplies at the core supply pads.
 +====================================+================+
 | Total power                        | 179.3 mW       |
 +------------------------------------+----------------+
-| Pad cells, mostly output drivers   | 136.3 mW       |
+| Pad cells, mostly output drivers   | 136.4 mW       |
 | into the 10 pF board loads         |                |
 +------------------------------------+----------------+
 | Banks                              | 4.7 mW         |
 +------------------------------------+----------------+
 | Core logic and clock trees         | 38.2 mW        |
 +------------------------------------+----------------+
-| Static drop on core VDD            | 0.48%          |
+| Static drop on core VDD            | 0.50%          |
 +------------------------------------+----------------+
 | Static drop on core VSS            | 0.42%          |
 +------------------------------------+----------------+
@@ -128,15 +128,15 @@ it clocks.
 +----------------+--------------------+--------------------+--------------------+
 | Clock pin      | slow_1p08V_125C    | typ_1p20V_25C      | fast_1p32V_m40C    |
 +================+====================+====================+====================+
-| ``core_clk``   | 3.38 ns            | 2.16 ns            | 1.47 ns            |
+| ``core_clk``   | 3.06 ns            | 1.95 ns            | 1.32 ns            |
 +----------------+--------------------+--------------------+--------------------+
-| ``pcix_clk``   | 2.21 ns            | 1.45 ns            | 1.01 ns            |
+| ``pcix_clk``   | 2.53 ns            | 1.67 ns            | 1.17 ns            |
 +----------------+--------------------+--------------------+--------------------+
-| ``lnk_rx_clk`` | 3.00 ns            | 1.93 ns            | 1.54 ns            |
+| ``lnk_rx_clk`` | 2.98 ns            | 1.92 ns            | 1.53 ns            |
 +----------------+--------------------+--------------------+--------------------+
 
-The banks are clocked 0.13 to 0.29 ns ahead of the earliest core register, by design. The registers of
-the PCI-X bus lie within 0.24 ns of each other, and the link's receive registers within 0.38 ns.
+The banks are clocked 0.14 to 0.31 ns ahead of the earliest core register, by design. The registers of
+the PCI-X bus lie within 0.25 ns of each other, and the link's receive registers within 0.33 ns.
 
 The lower limit of ``core_clk`` comes from the host's data. The core must take a word from the PCI-X
 crossing FIFO at least every two core cycles while it holds words, because the bus cannot wait once data

@@ -116,6 +116,10 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           | 8bf88be, | off (ECO, sizing  | (tx     |          |        |          |     | row only; slew and   |
 |     |                           | 84e739d  | resumed)          | window) |          |        |          |     | pcix_par pass        |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r27 | `r27_release`_            | 0fc9280  | GDS from an empty | -0.084  | \-       | +0.116 | 0        | 0   | SIGNOFF OPEN on      |
+|     |                           |          | build, no stop,   | (tx     |          |        |          |     | pending rows only;   |
+|     |                           |          | whole sign-off    | window) |          |        |          |     | core +0.360 ns       |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -130,3 +134,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r22_clock_gates: r22_clock_gates.rst
 .. _r24_release: r24_release.rst
 .. _r26_release: r26_release.rst
+.. _r27_release: r27_release.rst

@@ -7,52 +7,51 @@ block of standard cells and twelve 512 x 64 SRAMs inside a 100-pad ring, with it
 117.5 MHz. The RTL is frozen at commit b8f5c14, with one later change from a report (per-collar BIST
 stages, commit 5d028d4).
 
-**The design is not signed off.** The layout of record is run r26 (runs/r26_release.rst): the whole
-flow and `make signoff` from an empty build folder of a clean clone, started at commit 01d7a7e and
-resumed twice after routing, at commits 8bf88be and 84e739d, once each flow fix had been made (an
-antenna diode without a site in the ECO, and the cells that this left `FIRM` for the sizing stage), with
-one hand step (section 1 of its record). Its verdict line is SIGNOFF FAIL on one item only: a pending
-row for clocks under which nothing failed any more, which was removed after the run. Every other check
-passed or failed only on items of the pending list: the link transmit window (-0.098 ns at slow on 6
-pads), the bidirectional pads' load and the command's top-layer count. `runs/signoff.csv` is r26's
-record. Release 1.0 has not been made. Every miss is listed under Status.
+**The design is not signed off.** The layout of record is run r27 (runs/r27_release.rst): `make signoff
+FLOW_THREADS=14 THREADS=14` from an empty build folder of a clean clone of commit 0fc9280, with no stop
+and no hand step, then `make handoff` and `make handoff-sims`. Its verdict line is **SIGNOFF OPEN**: 26
+checks pass, and three are open only on items of the pending list, each with its reason: the link
+transmit window (-0.084 ns at slow on 6 pads), the bidirectional pads' load (a limit of the kit's
+characterization) and the command's top-layer count (a `tool:` row). `runs/signoff.csv` is r27's
+record. The own clock check fails on skew (see Status). Release 1.0 is not tagged, since the design is
+not signed off.
 
-![Routed layout of run r26](runs/route_r26.png)
+![Routed layout of run r27](runs/route_r27.png)
 
 ## Targets
 
 The table gives each target of the requirements with the figure measured on the final layout of run
-r26 (flow and sign-off from an empty build folder, commits 01d7a7e to 84e739d, runs/r26_release.rst)
-unless another run is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
+r27 (flow and sign-off from an empty build folder at commit 0fc9280, runs/r27_release.rst) unless
+another run is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
 specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C unless marked.
 
 | Target | Specification | Measured | Status | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.363 ns on the FIFO word path from `u_fifo_c2p_rd` to `u_pcix_if.ad_out[14]` under its 8 ns bound | met | r26, 84e739d |
-| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.094 ns at fast, into bank hsc0's data input | met | r26, 84e739d |
-| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.167 ns (`pcix_cbe_n[3]`), `pcix_par` held by the delay cells of `flow/port_hold.tcl` | met | r26, 84e739d |
-| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.665 to 2.937 ns at slow (own check) | met | r26, 84e739d |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | -0.098 ns at slow on 6 pads, +0.036 ns at typical, +0.155 ns at fast; clock and data matched cell for cell, the rest is 5% derate on the 10 pF pads (runs/r15_frozen_outline.rst, section 5) | open | r26, 84e739d |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 115.75 ps at typical (0 of 13,070 over 150 ps); `core_clk` register arrival 2.538 to 3.059 ns at slow, skew 0.521 ns at slow, 0.322 ns at typical, 0.200 ns at fast; `lnk_rx_clk` skew 0.561 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.31 ns, banks early by design | open (skew) | r26, 84e739d |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r26, 84e739d |
-| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.362 ns, shift hold +0.094 ns | met | r26, 84e739d |
-| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,202 cells; zero-delay shift of 5,059 bits passes; SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message | met | r26, 84e739d |
-| Memory BIST | March C- over twelve banks from the configuration register | zero-delay run 41.8 us, pass; with SDF at fast 43.9 us, no timing-check message, and a forced fault reported for its bank alone; at slow the result is right but five setup messages at link registers, when `LINK_DISABLE` asserts the link reset, fail the run (as in r24) | open at slow | r26, 84e739d |
-| Starting core utilization | 52% | 52.2% at the floorplan, 63.3% final | met | r26, 84e739d |
-| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r26, 84e739d |
-| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,187 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r26, 84e739d |
-| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.50%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r26, 84e739d |
-| Current density | under 70% of the technology LEF's limit | 33.4% of the LEF limit at worst (Metal1) | met | r26, 84e739d |
-| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r26, 84e739d |
-| Decaps | one in every row gap that holds one | 24,385 of 24,385 row gaps wide enough hold one | met | r26, 84e739d |
-| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.363 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r26, 84e739d |
-| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); 1,484 recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r26, 84e739d |
-| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r26, 84e739d |
-| Power | measured on the sustained workload | 179.3 mW at typical on the sustained workload (136.4 mW in the pads) | recorded | r26, 84e739d |
-| Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r26, 84e739d |
-| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r26, 84e739d |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`); 98.0% of lines, 96.6% of branches | met | r26, 84e739d |
-| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r26, 84e739d |
+| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.360 ns on the FIFO word path from `u_fifo_c2p_rd` to `u_pcix_if.ad_out[15]` under its 8 ns bound | met | r27, 0fc9280 |
+| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.116 ns at fast, on a scan-data input in `u_seq_table` | met | r27, 0fc9280 |
+| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.148 ns (`pcix_cbe_n[3]`), `pcix_par` held by the delay cells of `flow/port_hold.tcl` | met | r27, 0fc9280 |
+| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.665 to 2.937 ns at slow (own check) | met | r26, 84e739d (own checks of r27 running at this commit) |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | -0.084 ns at slow on 6 pads, +0.048 ns at typical, +0.161 ns at fast; clock and data matched cell for cell, the rest is 5% derate on the 10 pF pads (runs/r15_frozen_outline.rst, section 5) | open | r27, 0fc9280 |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.538 to 3.059 ns at slow, skew 0.521 ns at slow, 0.322 ns at typical, 0.200 ns at fast; `lnk_rx_clk` skew 0.561 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.31 ns, banks early by design | open (skew) | r26, 84e739d (own checks of r27 running at this commit) |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r27, 0fc9280 |
+| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.360 ns, shift hold +0.116 ns | met | r27, 0fc9280 |
+| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,202 cells; zero-delay shift of 5,059 bits passes; SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message | met | r27, 0fc9280 |
+| Memory BIST | March C- over twelve banks from the configuration register | with SDF at fast 43.9 us, no timing-check message; at slow the result is right (43.8 us) and a forced fault is reported for its bank alone, but four setup messages at link registers, when `LINK_DISABLE` asserts the link reset, fail the run (five in r24 and r26) | open at slow | r27, 0fc9280 |
+| Starting core utilization | 52% | 52.2% at the floorplan, 63.3% final | met | r27, 0fc9280 |
+| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r27, 0fc9280 |
+| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,187 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r26, 84e739d (own checks of r27 running at this commit) |
+| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.50%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r27, 0fc9280 |
+| Current density | under 70% of the technology LEF's limit | 33.4% of the LEF limit at worst (Metal1) | met | r26, 84e739d (own checks of r27 running at this commit) |
+| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r26, 84e739d (own checks of r27 running at this commit) |
+| Decaps | one in every row gap that holds one | 24,385 of 24,385 row gaps wide enough hold one | met | r26, 84e739d (own checks of r27 running at this commit) |
+| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.360 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r27, 0fc9280 |
+| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); 1,484 recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r27, 0fc9280 |
+| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r27, 0fc9280 |
+| Power | measured on the sustained workload | 179.3 mW at typical on the sustained workload (136.3 mW in the pads) | recorded | r27, 0fc9280 |
+| Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r27, 0fc9280 |
+| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r27, 0fc9280 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`); 98.0% of lines, 96.6% of branches | met | r27, 0fc9280 |
+| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r26, 84e739d (own checks of r27 running at this commit) |
 
 ## Status
 
@@ -62,35 +61,37 @@ clock gates at their registers, global and detailed routing, the routed-database
 the pad inputs of outputs that hold repair leaves, two sizing stages on corner-scaled extractions,
 antenna repair, decaps, seal ring and fill to a GDS on the frozen outline; the hand-off views (`make
 handoff`, 16 views, LEF and three Liberty models loaded back) with the timed scan and BIST simulations of
-the final netlist, and the generated pad list. In r26, from an empty build folder, every sign-off check
-passes but the items listed below.
+the final netlist, and the generated pad list. In r27, from an empty build folder with no stop and no
+hand step, every sign-off check passes but the items listed below.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The link transmit window, -0.098 ns at slow on 6 pads (+0.036 ns at typical): clock and data are
+- The link transmit window, -0.084 ns at slow on 6 pads (+0.048 ns at typical): clock and data are
   matched cell for cell, and 5% derates on the 10 pF pads and on the shared receive-clock path take
   about 0.67 ns of the 0.9 ns budget, so the rest is a question of the specification's budget (attempts
-  r08, r15, r19; -0.117 ns in r22, -0.138 ns in r24).
+  r08, r15, r19; -0.117 ns in r22, -0.138 ns in r24, -0.098 ns in r26).
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
 - The own clock check: `core_clk` register skew 0.521 ns at slow against the specification's 0.5 ns
   (0.322 ns at typical), and the link domain's 0.561 ns at slow. Runs r19 (0.834 ns), r23 (gates at their
   registers, 0.717 ns), r24 (0.766 ns) and r26 (gates split by the side of Row M, 0.521 ns) tried it. In
   r24, 9,918 of 10,374 registers arrived within 0.43 ns; 54 collar registers of the western banks arrived
   earlier and 402 registers behind clock gates later (runs/r26_release.rst, section 4).
-- The timed BIST simulation at slow: five setup messages on link-domain registers (`u_lnk_if.tx_state`,
-  `tx_fall_frame`, `low_last`, `u_fifo_lnk_tx.read_gray[1]`) at 0.815 us, when the bench's write of
+- The timed BIST simulation at slow: four setup messages on link-domain registers (`u_lnk_if.tx_state[0]`,
+  `tx_fall_frame`, `low_last`, `u_fifo_lnk_tx.read_gray[1]`) at 0.815 us in r27 (five in r24 and r26), when the bench's write of
   `LINK_DISABLE` asserts the link domain's reset asynchronously (`gorse_core.sv`, `link_reset_in_n`).
   Read in the waveforms (runs/r26_release.rst, section 3), each flagged clock edge comes 0.26 to 0.95 ns
   after that register's own `RESET_B` has fallen, with its output at the reset value; the kit's cell
   model and its Liberty both check setup on D whatever the reset. The run stays a fail.
 - Two surviving mutants that no legal stimulus can show (listed in `signoff/pending` with the reason).
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's, r19's, r24's and r26's layouts);
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's, r19's, r24's, r26's and r27's layouts);
   `scripts/check_top_layer.py` stands in for it and passes.
 
 Also known and not closed: a stricter copy of the kit's antenna deck, which counts out drivers that only
-a higher metal joins, marked one net of r19's GDS (a hold buffer's input at a cumulative ratio of 202.1
-against 200); sign-off and the kit's own deck pass it. The cell count is 31% over the plan of about
+a higher metal joins, marks three gate pairs in r27's GDS at cumulative ratios of 201.0 to 202.5 against
+200 (one flip-flop input in `u_order_down`, and gates inside banks hsc2 and drc0 whose nets were not
+traced); r26's GDS had two (201.0 and 200.5) and r19's one (202.1). Sign-off and the kit's own deck pass
+them (runs/r27_release.rst, section 4). The cell count is 31% over the plan of about
 32,000. Possible defects found by reading the interface documents and not yet tested or changed in the
 RTL: tag generation can repeat across reset sequences, a short `pcix_rst_n` or `lnk_rst_n` pulse can let
 an old read through, clearing `LINK_DISABLE` during BIST corrupts the device's posted writes, a host split
@@ -116,10 +117,11 @@ sign-off command `signoff`, which the project needs for every check that it sign
 | `make cell-count` | cells by unit and kind of the placed database |
 | `make model` | the two protocol models (outside CI) |
 
-A whole `make signoff` from an empty build folder takes about five hours at `FLOW_THREADS=14
-THREADS=14`: in r24 the flow took 243 minutes (detailed route 55, the ECO 95), and in r26 the sign-off
-command 65 minutes, most of it in DRC. The hand-off views take about 5 minutes and the timed simulations
-(`make handoff-sims`, which needs `make handoff-tools` once for GPL Cver) about 20.
+A whole `make signoff` from an empty build folder takes about five and a half hours at `FLOW_THREADS=14
+THREADS=14`: in r27 the flow took 4 hours 1 minute (detailed route 72 minutes, the ECO 88) and the
+sign-off command about 76 minutes, most of it in DRC, followed by the own checks. The hand-off views
+take about 5 minutes and the timed simulations (`make handoff-sims`, which needs `make handoff-tools`
+once for GPL Cver) about 35 beside a running sign-off.
 
 ## Documents
 
