@@ -15,8 +15,9 @@ Gorse-PXB is handed over as a complete die, a PCIe-to-PCI-X reverse bridge in IH
 35 pads on each long edge and 15 on each end. The die as built is 4,468.32 x 2,090.34 um (9,340,308 um2),
 with the core of 3,757.92 x 1,379.70 um derived from 52% starting utilization in the `Specification`_,
 section 8.1. The behaviour at the pins is specified in the `Interface Specification`_. The figures of this
-document come from run r26, the whole flow and sign-off from an empty build folder, unless another run
-is named. The layout is not signed off, and the misses are listed in the repository's README.
+document come from run r27, the whole flow and sign-off from an empty build folder, unless another run
+is named; the clock arrivals of section 4 are still run r26's. The layout is not signed off, and the
+misses are listed in the repository's README.
 
 .. _Specification: spec.rst
 .. _Interface Specification: interface.rst
@@ -82,7 +83,7 @@ drop is sign-off's, at that power with ideal supplies at the core supply pads.
 +====================================+================+
 | Total power                        | 179.3 mW       |
 +------------------------------------+----------------+
-| Pad cells, mostly output drivers   | 136.4 mW       |
+| Pad cells, mostly output drivers   | 136.3 mW       |
 | into the 10 pF board loads         |                |
 +------------------------------------+----------------+
 | Banks                              | 4.7 mW         |
@@ -259,10 +260,10 @@ that it wrote, and names any view that could not be made.
 
 ``make scan-sdf`` shifts a pattern through every chain of the final netlist and captures once, and
 ``make bist-sdf`` runs the BIST sequence of section 7 and a second run with a stuck bit forced into one
-bank's model, both with SDF at the slow and fast corners and timing checks on. On run r24's database the
+bank's model, both with SDF at the slow and fast corners and timing checks on. On run r27's database the
 scan runs passed at both corners with no timing-check message (5,058 flush and 12,556 captured bits). The
 BIST runs gave the right result at both corners (43.8 us at slow, 43.9 us at fast, and the forced fault
-reported for its bank alone at slow), passed at fast, and failed at slow on five setup messages at
+reported for its bank alone at slow), passed at fast, and failed at slow on four setup messages at
 link-domain registers when the write of ``LINK_DISABLE`` asserts the link domain's reset; the cells'
 models check setup whatever the reset pin (the README lists it). The runs of r17 and r19 passed at both
 corners. The pad list is
@@ -273,8 +274,8 @@ The figures below are estimates or were not checked:
 - The SRAM has no view at -40 C, so the fast corner uses its -55 C view. Fast-corner figures that involve
   the banks, including the fast Liberty model and SDF, are estimates.
 - Sign-off's extraction does not see metal fill. The load of grounded fill costs up to about 0.3 ns of setup
-  at the slow corner and no hold (`Specification`_, section 8.5). Run r24's worst FIFO word path keeps
-  +0.365 ns, more than the 0.12 ns that fill can cost such a path. The SPEF views carry no fill.
+  at the slow corner and no hold (`Specification`_, section 8.5). Run r27's worst FIFO word path keeps
+  +0.360 ns, more than the 0.12 ns that fill can cost such a path. The SPEF views carry no fill.
 - Power is estimated from an activity without cell delays, so glitch power is left out, and the pads' own
   supply current is not part of the drop analysis.
 
