@@ -16,7 +16,7 @@ Gorse-PXB is handed over as a complete die, a PCIe-to-PCI-X reverse bridge in IH
 with the core of 3,757.92 x 1,379.70 um derived from 52% starting utilization in the `Specification`_,
 section 8.1. The behaviour at the pins is specified in the `Interface Specification`_. The figures of this
 document come from run r27, the whole flow and sign-off from an empty build folder, unless another run
-is named; the clock arrivals of section 4 are still run r26's. The layout is not signed off, and the
+is named. The layout is not signed off, and the
 misses are listed in the repository's README.
 
 .. _Specification: spec.rst
@@ -129,14 +129,14 @@ it clocks.
 +----------------+--------------------+--------------------+--------------------+
 | Clock pin      | slow_1p08V_125C    | typ_1p20V_25C      | fast_1p32V_m40C    |
 +================+====================+====================+====================+
-| ``core_clk``   | 3.06 ns            | 1.95 ns            | 1.32 ns            |
+| ``core_clk``   | 3.10 ns            | 1.98 ns            | 1.34 ns            |
 +----------------+--------------------+--------------------+--------------------+
-| ``pcix_clk``   | 2.53 ns            | 1.67 ns            | 1.17 ns            |
+| ``pcix_clk``   | 2.50 ns            | 1.65 ns            | 1.16 ns            |
 +----------------+--------------------+--------------------+--------------------+
-| ``lnk_rx_clk`` | 2.98 ns            | 1.92 ns            | 1.53 ns            |
+| ``lnk_rx_clk`` | 3.02 ns            | 1.96 ns            | 1.57 ns            |
 +----------------+--------------------+--------------------+--------------------+
 
-The banks are clocked 0.14 to 0.31 ns ahead of the earliest core register, by design. The registers of
+The banks are clocked 0.14 to 0.30 ns ahead of the earliest core register, by design. The registers of
 the PCI-X bus lie within 0.25 ns of each other, and the link's receive registers within 0.33 ns.
 
 The lower limit of ``core_clk`` comes from the host's data. The core must take a word from the PCI-X

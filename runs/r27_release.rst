@@ -168,5 +168,30 @@ sign-off's antenna check pass all three.
 5 Own checks
 ============
 
-The own checks (``make own-checks``) were running after the sign-off command when this record was
-first committed: the zero-delay scan shift had passed (8 chains, longest 2,202, 5,059 bits).
+``make own-checks`` after the sign-off command::
+
+    SCAN PASS 8 chains, longest 2202, 5059 bits checked
+    BIST PASS finished after 41.8 us, BRIDGE_STATUS 0000001a
+    XCHECK PASS 352 samples, every control output known
+    PASS  utilization: start 0.522, final 0.633
+    FAIL  clocks: core_clk skew 0.535 ns at slow_1p08V_125C over its 0.50 ns budget
+    FAIL  clocks: lnk_rx_clk skew 0.549 ns at slow_1p08V_125C over its 0.50 ns budget
+    PASS  spares: 134 groups, every instance within 138.8 um of one
+    PASS  decaps: 24380 of 24380 row gaps wide enough for a decap hold one
+
++-----------------------------------------------+----------------------+----------------------+
+| Own clock check at slow                       | r26                  | r27                  |
++===============================================+======================+======================+
+| ``core_clk`` registers, arrival and skew      | 2.538 to 3.059,      | 2.568 to 3.103,      |
+|                                               | 0.521 ns             | 0.535 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| ``lnk_rx_clk`` registers, skew                | 0.561 ns             | 0.549 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| ``pcix_clk`` registers, skew (budget 1.0)     | 0.891 ns             | 0.859 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| Bank offset                                   | 0.312 ns             | 0.302 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| Port groups: link receive / PCI-X bus         | 0.272 / 0.249 ns     | 0.275 / 0.243 ns     |
++-----------------------------------------------+----------------------+----------------------+
+
+The current-density and top-layer checks were still running when this section was written.

@@ -30,9 +30,9 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.360 ns on the FIFO word path from `u_fifo_c2p_rd` to `u_pcix_if.ad_out[15]` under its 8 ns bound | met | r27, 0fc9280 |
 | Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.116 ns at fast, on a scan-data input in `u_seq_table` | met | r27, 0fc9280 |
 | PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.148 ns (`pcix_cbe_n[3]`), `pcix_par` held by the delay cells of `flow/port_hold.tcl` | met | r27, 0fc9280 |
-| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.665 to 2.937 ns at slow (own check) | met | r26, 84e739d (own checks of r27 running at this commit) |
+| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.622 to 2.897 ns at slow (own check) | met | r27, 0fc9280 |
 | Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | -0.084 ns at slow on 6 pads, +0.048 ns at typical, +0.161 ns at fast; clock and data matched cell for cell, the rest is 5% derate on the 10 pF pads (runs/r15_frozen_outline.rst, section 5) | open | r27, 0fc9280 |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.538 to 3.059 ns at slow, skew 0.521 ns at slow, 0.322 ns at typical, 0.200 ns at fast; `lnk_rx_clk` skew 0.561 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.31 ns, banks early by design | open (skew) | r26, 84e739d (own checks of r27 running at this commit) |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.568 to 3.103 ns at slow, skew 0.535 ns at slow, 0.333 ns at typical, 0.206 ns at fast; `lnk_rx_clk` skew 0.549 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.30 ns, banks early by design | open (skew) | r27, 0fc9280 |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r27, 0fc9280 |
 | Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.360 ns, shift hold +0.116 ns | met | r27, 0fc9280 |
 | Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,202 cells; zero-delay shift of 5,059 bits passes; SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message | met | r27, 0fc9280 |
@@ -42,8 +42,8 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,187 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r26, 84e739d (own checks of r27 running at this commit) |
 | Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.50%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r27, 0fc9280 |
 | Current density | under 70% of the technology LEF's limit | 33.4% of the LEF limit at worst (Metal1) | met | r26, 84e739d (own checks of r27 running at this commit) |
-| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r26, 84e739d (own checks of r27 running at this commit) |
-| Decaps | one in every row gap that holds one | 24,385 of 24,385 row gaps wide enough hold one | met | r26, 84e739d (own checks of r27 running at this commit) |
+| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r27, 0fc9280 |
+| Decaps | one in every row gap that holds one | 24,380 of 24,380 row gaps wide enough hold one | met | r27, 0fc9280 |
 | Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.360 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r27, 0fc9280 |
 | DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); 1,484 recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r27, 0fc9280 |
 | LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r27, 0fc9280 |
@@ -51,7 +51,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r27, 0fc9280 |
 | Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r27, 0fc9280 |
 | Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`); 98.0% of lines, 96.6% of branches | met | r27, 0fc9280 |
-| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r26, 84e739d (own checks of r27 running at this commit) |
+| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r27, 0fc9280 |
 
 ## Status
 
@@ -71,8 +71,8 @@ Open, each in `signoff/pending` with its figure and cause:
   about 0.67 ns of the 0.9 ns budget, so the rest is a question of the specification's budget (attempts
   r08, r15, r19; -0.117 ns in r22, -0.138 ns in r24, -0.098 ns in r26).
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
-- The own clock check: `core_clk` register skew 0.521 ns at slow against the specification's 0.5 ns
-  (0.322 ns at typical), and the link domain's 0.561 ns at slow. Runs r19 (0.834 ns), r23 (gates at their
+- The own clock check: `core_clk` register skew 0.535 ns at slow in r27 against the specification's 0.5 ns
+  (0.333 ns at typical), and the link domain's 0.549 ns at slow. Runs r19 (0.834 ns), r23 (gates at their
   registers, 0.717 ns), r24 (0.766 ns) and r26 (gates split by the side of Row M, 0.521 ns) tried it. In
   r24, 9,918 of 10,374 registers arrived within 0.43 ns; 54 collar registers of the western banks arrived
   earlier and 402 registers behind clock gates later (runs/r26_release.rst, section 4).
