@@ -194,4 +194,11 @@ sign-off's antenna check pass all three.
 | Port groups: link receive / PCI-X bus         | 0.272 / 0.249 ns     | 0.275 / 0.243 ns     |
 +-----------------------------------------------+----------------------+----------------------+
 
-The current-density and top-layer checks were still running when this section was written.
+The last two layout checks::
+
+    PASS  current_density: 1339878 resistors of VDD, VSS, worst 33.6% of the LEF limit on Metal1, within 70%
+    PASS  top_layer: 63247 routed signal nets of 63249, wired on Metal1 to Metal5 only
+
+The own checks took 34 minutes after the sign-off command (most of it the BIST model's compilation),
+and ``make signoff`` returned 2 at 20:24 because the clock check failed. The core skew is the class
+read in r26's record, section 4; its tails were not read again on r27's database.

@@ -39,9 +39,9 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Memory BIST | March C- over twelve banks from the configuration register | with SDF at fast 43.9 us, no timing-check message; at slow the result is right (43.8 us) and a forced fault is reported for its bank alone, but four setup messages at link registers, when `LINK_DISABLE` asserts the link reset, fail the run (five in r24 and r26) | open at slow | r27, 0fc9280 |
 | Starting core utilization | 52% | 52.2% at the floorplan, 63.3% final | met | r27, 0fc9280 |
 | Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r27, 0fc9280 |
-| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,187 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r26, 84e739d (own checks of r27 running at this commit) |
+| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,247 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r27, 0fc9280 |
 | Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.50%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r27, 0fc9280 |
-| Current density | under 70% of the technology LEF's limit | 33.4% of the LEF limit at worst (Metal1) | met | r26, 84e739d (own checks of r27 running at this commit) |
+| Current density | under 70% of the technology LEF's limit | 33.6% of the LEF limit at worst (Metal1) | met | r27, 0fc9280 |
 | Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r27, 0fc9280 |
 | Decaps | one in every row gap that holds one | 24,380 of 24,380 row gaps wide enough hold one | met | r27, 0fc9280 |
 | Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.360 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r27, 0fc9280 |
@@ -119,7 +119,7 @@ sign-off command `signoff`, which the project needs for every check that it sign
 
 A whole `make signoff` from an empty build folder takes about five and a half hours at `FLOW_THREADS=14
 THREADS=14`: in r27 the flow took 4 hours 1 minute (detailed route 72 minutes, the ECO 88) and the
-sign-off command about 76 minutes, most of it in DRC, followed by the own checks. The hand-off views
+sign-off command about 76 minutes, most of it in DRC, and the own checks 34 more. The hand-off views
 take about 5 minutes and the timed simulations (`make handoff-sims`, which needs `make handoff-tools`
 once for GPL Cver) about 35 beside a running sign-off.
 
