@@ -17,7 +17,9 @@ content rebuilds nothing. To try a change from a later stage, copy the build
 folder's `flow/` and run `make layout` in a copy of the sources; only the stages whose inputs differ
 run again.
 
-Runs repeat exactly only at a fixed thread count. `FLOW_THREADS` (default 8) sets it for the flow,
+Runs repeat exactly only at a fixed thread count, and not always then: r27 repeated r26's stage inputs
+at 14 threads, and its placement flipped two flip-flops, after which global route took another course
+(runs/r27_release.rst, section 1). `FLOW_THREADS` (default 8) sets it for the flow,
 `THREADS` for the sign-off command. Run two flows side by side at four or six threads each rather than
 one at fifteen.
 
