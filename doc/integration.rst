@@ -15,8 +15,8 @@ Gorse-PXB is handed over as a complete die, a PCIe-to-PCI-X reverse bridge in IH
 35 pads on each long edge and 15 on each end. The die as built is 4,468.32 x 2,090.34 um (9,340,308 um2),
 with the core of 3,757.92 x 1,379.70 um derived from 52% starting utilization in the `Specification`_,
 section 8.1. The behaviour at the pins is specified in the `Interface Specification`_. The figures of this
-document come from run r27, the whole flow and sign-off from an empty build folder, unless another run
-is named. The layout is not signed off, and the
+document come from run r27, the whole flow and sign-off from an empty build folder, which is release
+1.0, unless another run is named. The layout is not signed off, and the
 misses are listed in the repository's README.
 
 .. _Specification: spec.rst

@@ -202,3 +202,10 @@ The last two layout checks::
 The own checks took 34 minutes after the sign-off command (most of it the BIST model's compilation),
 and ``make signoff`` returned 2 at 20:24 because the clock check failed. The core skew is the class
 read in r26's record, section 4; its tails were not read again on r27's database.
+
+6 Release
+=========
+
+Release 1.0 is this run's layout: the sources of commit 0fc9280, with sign-off verdict SIGNOFF OPEN (not
+signed off) and the misses above, each in ``signoff/pending``. Its views are ``make handoff``'s, rebuilt
+from the final database; none is committed.

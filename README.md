@@ -13,10 +13,23 @@ and no hand step, then `make handoff` and `make handoff-sims`. Its verdict line 
 checks pass, and three are open only on items of the pending list, each with its reason: the link
 transmit window (-0.084 ns at slow on 6 pads), the bidirectional pads' load (a limit of the kit's
 characterization) and the command's top-layer count (a `tool:` row). `runs/signoff.csv` is r27's
-record. The own clock check fails on skew (see Status). Release 1.0 is not tagged, since the design is
-not signed off.
+record. The own clock check fails on skew (see Status).
 
 ![Routed layout of run r27](runs/route_r27.png)
+
+## Release 1.0
+
+Release 1.0 is the layout of run r27: the sources of commit 0fc9280, whose `make signoff` and `make
+handoff` rebuild it from an empty build folder, with the run's record, figures and documents in the
+commits that follow it (tag `v1.0`). Its sign-off verdict is **SIGNOFF OPEN, not signed off**: every check
+of the command passes but the transmit window, the bidirectional pads' load and the top-layer `tool:`
+item; of the own checks the clock skew fails, and of the netlist simulations the timed BIST run at slow,
+as listed under Status. The release hands over, from `build/handoff/`: the GDS with seal ring and fill, the LEF abstract,
+a Liberty model per corner, the netlist with and without supply pins, SPEF per corner (without fill),
+SDC per mode and SDF per corner (`make handoff`: HANDOFF PASS, 16 views, LEF and three Liberty models
+loaded back); the netlist simulations (`make handoff-sims`: scan with SDF at slow and fast pass, BIST
+with SDF at fast pass and at slow fail); the pad list (`doc/pads.rst`) and the integration notes
+(`doc/integration.rst`). No view is missing. The generated views are not committed.
 
 ## Targets
 
