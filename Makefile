@@ -8,7 +8,7 @@ SIGNOFF_OUT    := build/signoff
 THREADS        ?= 8
 SYNTH_NETLIST   = build/flow/orfs/results/ihp-sg13g2/gorse_pxb/base/1_2_yosys.v
 
-.PHONY: all model bench mutants coverage place early check-floorplan xcheck layout signoff own-checks handoff ci clean
+.PHONY: all model bench mutants coverage formal place early check-floorplan xcheck layout signoff own-checks handoff ci clean
 
 all: place
 
@@ -34,6 +34,19 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/coverage --only lock,design,bench,coverage
+
+# Proof that the BIST collar's fail flag needs no reset (the mutants check's
+# surviving mutant of rtl/sram_bank.sv), with the collar copied unchanged as
+# the proof's own control, and a collar whose flag a BIST start never clears
+# as its bad input, which must fail it
+formal:
+	@status=0; \
+	scripts/prove_bist_fail.sh none build/formal/none || status=1; \
+	scripts/prove_bist_fail.sh no_reset build/formal/no_reset || status=1; \
+	if scripts/prove_bist_fail.sh no_clear build/formal/no_clear; then \
+	    echo "formal case no_clear: not stopped by the proof"; status=1; \
+	else echo "formal case no_clear: stopped by the proof, as it must be"; fi; \
+	exit $$status
 
 # Four-state reset check of the synthesized netlist
 xcheck: flow-synth
