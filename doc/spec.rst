@@ -604,6 +604,19 @@ groups no wider than 500 um each hang on a root of three buffers at their centre
 of eight. In run r19 one tree for both edges clocked the falling-edge registers, behind inverters at its
 leaves, 1.4 ns after the earliest rising-edge ones.
 
+The trunk and the tree builder leave both domains' register arrivals spread by their tails: in run
+r27 at the slow corner, ``core_clk`` from 2.568 ns (collar registers of the western banks, on their taps'
+register roots) to 3.103 ns (the 72 registers under ``u_tlp_tx``'s header gate), and ``lnk_rx_clk`` from
+2.468 to 3.018 ns (the receive FIFO's storage gates). The skew stage of the flow (``flow/skew.tcl``) trims
+these tails on the routed and sized database, one subtree at a time, measuring each register's arrival as
+the own clock check does. A late subtree loses a series clock buffer, one that its driving buffer feeds
+alone, most often the tree builder's root buffer behind a gate's own output buffer (about 0.1 ns at the
+slow corner); an early subtree gets a smaller buffer at the top of the part that serves only it. Only
+subtrees whose loads are all counted registers of the domain change: the banks, the port groups, and the
+registers that launch into an output pad's cell (the link's transmit registers and their ``ddr_out``
+muxes) keep their designed offsets. The stage aims at 0.40 ns, 0.1 ns inside the figure above, since a
+joined net keeps the driving buffer's old parasitics until it is routed and extracted again.
+
 The ten ``ddr_out`` muxes of the transmit pads, ``lnk_tx_clk`` among them, are placed at their pads. The
 link clock reaches their selects from the receive clock pad through one buffer to the centre of the
 transmit pads and two leaf buffers that drive five selects each. Each mux drives its pad through a

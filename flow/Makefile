@@ -44,12 +44,14 @@ SIZE_ODB          = $(FLOW_BUILD)/size.odb
 SIZE_SPEF         = $(FLOW_BUILD)/size.spef
 SIZE2_ODB         = $(FLOW_BUILD)/size2.odb
 SIZE2_SPEF        = $(FLOW_BUILD)/size2.spef
+SKEW_ODB          = $(FLOW_BUILD)/skew.odb
+SKEW_SPEF         = $(FLOW_BUILD)/skew.spef
 FINAL_ODB         = $(FLOW_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-eco flow-size flow-final \
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-eco flow-size flow-skew flow-final \
         flow-check flow-cases flow-final-image \
         flow-congestion flow-image flow-clean FORCE
 
@@ -63,6 +65,7 @@ flow-groute:    $(GROUTE_ODB)
 flow-route:     $(ROUTE_ODB)
 flow-eco:       $(ECO_ODB)
 flow-size:      $(SIZE2_ODB)
+flow-skew:      $(SKEW_ODB)
 flow-final:     $(FINAL_ODB)
 
 flow-congestion: $(FLOW_BUILD)/reports/congestion_summary.rpt
@@ -127,7 +130,10 @@ $(FLOW_BUILD)/size_extract.inputs: $(SIZE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/
 $(FLOW_BUILD)/size2.inputs:     $(SIZE_ODB) $(SIZE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
                                 $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/size2_extract.inputs: $(SIZE2_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/final.inputs:     $(SIZE2_ODB) $(SIZE2_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl \
+$(FLOW_BUILD)/skew.inputs:      $(SIZE2_ODB) $(SIZE2_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/skew.tcl $(FLOW_ROOT)/flow/port_groups.tcl \
+                                $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
+$(FLOW_BUILD)/skew_extract.inputs: $(SKEW_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
+$(FLOW_BUILD)/final.inputs:     $(SKEW_ODB) $(SKEW_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl \
                                 $(FLOW_ROOT)/flow/split_nets.py
 $(FLOW_BUILD)/congestion.inputs: $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/congestion.tcl
 $(FLOW_BUILD)/image.inputs:     $(PLACE_ODB) $(FLOW_ROOT)/flow/image.py
@@ -205,8 +211,14 @@ $(SIZE2_ODB): $(FLOW_BUILD)/size2.inputs
 $(SIZE2_SPEF): $(FLOW_BUILD)/size2_extract.inputs
 	$(call flow_stage,size2_extract,$(SIZE2_ODB),flow/extract.tcl)
 
+$(SKEW_ODB): $(FLOW_BUILD)/skew.inputs
+	$(call flow_stage,skew,$(SIZE2_ODB),flow/skew.tcl)
+
+$(SKEW_SPEF): $(FLOW_BUILD)/skew_extract.inputs
+	$(call flow_stage,skew_extract,$(SKEW_ODB),flow/extract.tcl)
+
 $(FINAL_ODB): $(FLOW_BUILD)/final.inputs
-	$(call flow_stage,final,$(SIZE2_ODB),flow/final.tcl)
+	$(call flow_stage,final,$(SKEW_ODB),flow/final.tcl)
 
 # ----------------------------------------------------------------------------
 # Reports that write no database

@@ -31,11 +31,8 @@ set insertion_budget {
 set insertion_corner        slow_1p08V_125C
 set bank_offset_budget      {0.00 1.50}
 set port_skew_budget        0.60
-set port_groups {
-    link_receive  {lnk_rx_data* lnk_rx_frame}
-    pcix_bus      {pcix_ad* pcix_cbe_n* pcix_par pcix_frame_n pcix_irdy_n pcix_trdy_n pcix_stop_n
-                   pcix_devsel_n pcix_idsel pcix_perr_n pcix_serr_n}
-}
+# The port groups and their registers: flow/port_groups.tcl, which the skew
+# stage uses too.
 set spare_distance          150.0
 set spare_group_pattern     {^(spare_.+)_[^_]+$}
 set spare_flop_masters      sg13g2_sdfrbpq_*
@@ -49,6 +46,7 @@ if {![info exists ::env(FLOW_BUILD)]} {
     set ::env(FLOW_BUILD) build/flow
 }
 source flow/common.tcl
+source flow/port_groups.tcl
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 
 if {![dict exists $liberty_corners typ_1p20V_25C]} {
@@ -184,44 +182,6 @@ foreach pin $sinks {
         }
         dict set sink_clock $name $clock
     }
-}
-
-# Port registers: those that take a pad's data, and those that drive a pad's
-# output or enable, past buffers and inverters
-proc port_registers {patterns} {
-    set ports {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend ports [$bterm getName]
-                break
-            }
-        }
-    }
-    set registers {}
-    foreach port $ports {
-        set pad [find_pad $port]
-        if {$pad eq "NULL"} {
-            error "no pad for $port"
-        }
-        foreach iterm [$pad getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "pad"} continue
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                foreach sink [sink_pins $net] {
-                    if {[[$sink getMTerm] getName] eq "D"} {
-                        lappend registers "[[$sink getInst] getName]/CLK"
-                    }
-                }
-            } else {
-                set driver [net_driver [source_net $net]]
-                if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "Q"} {
-                    lappend registers "[[$driver getInst] getName]/CLK"
-                }
-            }
-        }
-    }
-    return [lsort -unique [lmap name $registers {plain_name $name}]]
 }
 
 proc spread {corner names} {

@@ -10,7 +10,7 @@ keeps its results.
 
 Each stage of `flow/` reads the database of the stage before it and writes its own (`synth.v`,
 `floorplan.odb`, `scan.odb`, `pdn.odb`, `place.odb`, `cts.odb`, `groute.odb`, `route.odb` with
-`route.spef`, `eco.odb` with `eco.spef`, `size.odb` with `size.spef`, `size2.odb` with `size2.spef`, `final.odb`,
+`route.spef`, `eco.odb` with `eco.spef`, `size.odb` with `size.spef`, `size2.odb` with `size2.spef`, `skew.odb` with `skew.spef`, `final.odb`,
 then `final.gds`). A stage runs again only when the content of its inputs changes:
 `build/flow/STAGE.inputs` holds their checksums, so a new checkout or a touched file with the same
 content rebuilds nothing. To try a change from a later stage, copy the build
@@ -27,7 +27,10 @@ Judge a change at placement or global route (`build/flow/reports/`), and route o
 and timing nearly met. Remaining violations are repaired by the ECO stage on the routed database (with delay cells at
 the pad inputs of outputs whose hold `repair_timing` leaves, `flow/port_hold.tcl`), and
 the sizing stage then resizes cells twice, each time on a fresh extraction scaled per corner as
-sign-off scales it, so that its last view of setup and bank-pin slew is sign-off's. The final stage
+sign-off scales it, so that its last view of setup and bank-pin slew is sign-off's. The skew stage
+(`flow/skew.tcl`) then trims the ends of the `core_clk` and `lnk_rx_clk` register arrivals on the routed
+database: it takes out a series clock buffer above the latest registers, or gives the earliest a smaller
+buffer, one subtree at a time, and routes only the nets that it changes. The final stage
 routes again each net whose extraction of the last sizing stage leaves a pin apart from its driver
 (`flow/split_nets.py`), since sign-off's extraction splits such a net the same way.
 

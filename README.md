@@ -114,16 +114,17 @@ message index.
 ## Use
 
 The tools are the ones of the machine: OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys,
-Verilator, Icarus, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, rumur for the protocol models, and the
+Verilator, Icarus, SymbiYosys with Yices, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, rumur for the protocol models, and the
 sign-off command `signoff`, which the project needs for every check that it signs off.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through placement with its design checks and bad-input cases, the four-state reset check and the early sign-off |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (18 minutes on a clean clone of commit 0252929) |
 | `make bench`, `make mutants`, `make coverage` | the testbench runs, the mutants and coverage through `signoff` |
+| `make formal` | the proof (SymbiYosys, k-induction) that the BIST collar's fail flag needs no reset, with its control and its bad input |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make flow-cts`, `make flow-groute` | the clock trees and global route |
-| `make layout` | every stage to the filled GDS `build/flow/final.gds` (route, extraction, ECO, two sizing passes, final, GDS) |
+| `make layout` | every stage to the filled GDS `build/flow/final.gds` (route, extraction, ECO, two sizing passes, the skew stage, final, GDS) |
 | `make signoff` | the layout, then the whole `signoff run` with `--record` and the own checks (`make own-checks`: scan shift, BIST and four-state simulations of the final netlist, and the layout checks) |
 | `make layout-cases` | the layout checks' bad inputs, each of which must fail its check |
 | `make xcheck` | the Icarus four-state check of the synthesized netlist |
