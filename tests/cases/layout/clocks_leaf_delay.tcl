@@ -28,8 +28,12 @@ if {$leaf eq "NULL"} {
     error "no core_clk leaf buffer found"
 }
 
+# The tree stage holds every clock driver (dont_touch); the case releases
+# the leaf it edits.
+$leaf setDoNotTouch 0
 set output   [$leaf findITerm X]
 set leaf_net [$output getNet]
+$leaf_net setDoNotTouch 0
 $output disconnect
 set net [odb::dbNet_create $block case_leaf_delay_0]
 $output connect $net
