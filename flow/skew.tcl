@@ -12,10 +12,16 @@
 # on the routed database, one subtree at a time, and routes only the nets
 # it changes:
 #
-# - A late subtree loses a series clock buffer, one that its driving
-#   buffer feeds alone, such as the tree builder's root buffer behind a clock
-#   gate's output buffer (0.12 ns on the header gate's registers in a trial
-#   on r27's database). Its loads move to the driving buffer's net.
+# - A late subtree gets a sg13g2_buf_16 at the top of the part that serves
+#   only late registers, where a smaller buffer stands, such as a gate
+#   driver: lnk_rx_clk_gates1 from sg13g2_buf_8 brought the receive FIFO's
+#   latest storage registers 0.18 ns earlier on r28's routed extraction.
+#   Failing that, it loses a series clock buffer, one that its driving
+#   buffer feeds alone, such as the tree builder's root buffer behind a
+#   clock gate's output buffer (0.12 ns on the header gate's registers in a
+#   trial on r27's database, 0.07 ns once routed in r28, but only 0.01 ns
+#   where that buffer fed eight leaves). Its loads move to the driving
+#   buffer's net.
 # - An early subtree gets a smaller buffer at the top of the part that
 #   serves only it, the size that brings its earliest register closest to
 #   the window from below (0.05 ns for sg13g2_buf_4 on a trunk register
@@ -49,8 +55,9 @@ report_slack_by_clock ${stage}_timing_before.rpt "routed, extracted, before the 
 # trial read the header gate's registers 0.12 ns earlier on such nets.
 set skew_domains {core_clk lnk_rx_clk}
 set skew_target  0.40
-set skew_edits   16
+set skew_edits   24
 set early_masters {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set late_master  sg13g2_buf_16
 # A bypass is made only where the subtree's earliest register stays this
 # far above the domain's earliest after it, more than any saving seen.
 set bypass_room  0.20
@@ -345,15 +352,44 @@ foreach domain $skew_domains {
     set values [domain_arrivals $domain]
     note "$domain before: [span_text $values]"
     set stuck {}
+    set upsized {}
     for {set round 0} {$round < $skew_edits} {incr round} {
         set low  [lindex $values 0 1]
         set high [lindex $values end 1]
         if {$high - $low <= $skew_target} break
         set done 0
 
-        # The latest register's subtree loses a series buffer.
+        # The latest register's subtree first gets the largest buffer at the
+        # top of the part that serves only late registers, if that buffer is
+        # smaller; failing that, it loses a series buffer.
         set late [lindex $values end 0]
         if {$late ni $stuck} {
+            set top {}
+            foreach cell [cells_above $late] {
+                if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
+                set span [subtree_span $cell $domain]
+                if {![llength $span] || [lindex $span 0] - $bypass_room < $low} break
+                set top [list $cell $span]
+            }
+            if {[llength $top]} {
+                lassign $top cell span
+                set original [[$cell getMaster] getName]
+                if {$original ne $late_master && [$cell getName] ni $upsized} {
+                    lappend upsized [$cell getName]
+                    resize $cell $late_master
+                    set trial [domain_arrivals $domain]
+                    if {[lindex $trial end 1] < $high - 0.005 && [lindex $trial 0 1] >= $low - 0.001} {
+                        set values $trial
+                        note [format "  resize %s %s to %s (%s, registers %.3f to %.3f ns before): domain now %s" \
+                            [$cell getName] $original $late_master [plain_name $late] {*}$span [span_text $values]]
+                        set done 1
+                    } else {
+                        resize $cell $original
+                    }
+                }
+            }
+        }
+        if {!$done && $late ni $stuck} {
             foreach cell [cells_above $late] {
                 if {![is_series_buffer $cell]} continue
                 set span [subtree_span $cell $domain]
