@@ -609,13 +609,19 @@ r27 at the slow corner, ``core_clk`` from 2.568 ns (collar registers of the west
 register roots) to 3.103 ns (the 72 registers under ``u_tlp_tx``'s header gate), and ``lnk_rx_clk`` from
 2.468 to 3.018 ns (the receive FIFO's storage gates). The skew stage of the flow (``flow/skew.tcl``) trims
 these tails on the routed and sized database, one subtree at a time, measuring each register's arrival as
-the own clock check does. A late subtree loses a series clock buffer, one that its driving buffer feeds
-alone, most often the tree builder's root buffer behind a gate's own output buffer (about 0.1 ns at the
-slow corner); an early subtree gets a smaller buffer at the top of the part that serves only it. Only
+the own clock check does. A late subtree first gets a ``sg13g2_buf_16`` at the top of the part that
+serves only late registers where a smaller buffer stands, most often a gate driver (0.18 ns at the slow
+corner for the receive FIFO's storage gates in run r28's layout); failing that, it loses a series clock
+buffer, one that its driving buffer feeds alone, such as the tree builder's root buffer behind a gate's
+own output buffer (0.07 ns once routed for the header gate in run r28). An early subtree gets a smaller
+buffer at the top of the part that serves only it. Only
 subtrees whose loads are all counted registers of the domain change: the banks, the port groups, and the
 registers that launch into an output pad's cell (the link's transmit registers and their ``ddr_out``
 muxes) keep their designed offsets. The stage aims at 0.40 ns, 0.1 ns inside the figure above, since a
-joined net keeps the driving buffer's old parasitics until it is routed and extracted again.
+joined net keeps the driving buffer's old parasitics until it is routed and extracted again. In run r29
+it brought ``core_clk`` to 0.469 ns and ``lnk_rx_clk`` to 0.382 ns at the slow corner on sign-off's
+extraction. It does not yet keep the sizing stage's setup margin for fill (section 8.5): registers that
+it clocks earlier took the core's worst setup path from +0.360 to +0.233 ns in r29.
 
 The ten ``ddr_out`` muxes of the transmit pads, ``lnk_tx_clk`` among them, are placed at their pads. The
 link clock reaches their selects from the receive clock pad through one buffer to the centre of the

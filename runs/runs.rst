@@ -120,6 +120,16 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | build, no stop,   | (tx     |          |        |          |     | pending rows only;   |
 |     |                           |          | whole sign-off    | window) |          |        |          |     | core +0.360 ns       |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r28 | `r28_skew_stage`_         | 2cf3cea  | skew stage on     | -0.084  | \-       | +0.116 | 0        | 0   | SIGNOFF OPEN on      |
+|     |                           |          | r27's sized       | (tx     |          |        |          |     | pending rows only;   |
+|     |                           |          | database, whole   | window) |          |        |          |     | core skew 0.431 ns,  |
+|     |                           |          | sign-off          |         |          |        |          |     | link 0.543 ns        |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r29 | `r28_skew_stage`_         | d387763  | skew stage (gate  | -0.084  | \-       | +0.104 | 0        | 0   | own clock check      |
+|     |                           |          | drivers first) on | (tx     |          |        |          |     | passes: 0.469 and    |
+|     |                           |          | r27's sized       | window) |          |        |          |     | 0.382 ns; core setup |
+|     |                           |          | database          |         |          |        |          |     | +0.233 ns            |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -135,3 +145,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r24_release: r24_release.rst
 .. _r26_release: r26_release.rst
 .. _r27_release: r27_release.rst
+.. _r28_skew_stage: r28_skew_stage.rst

@@ -13,7 +13,14 @@ and no hand step, then `make handoff` and `make handoff-sims`. Its verdict line 
 checks pass, and three are open only on items of the pending list, each with its reason: the link
 transmit window (-0.084 ns at slow on 6 pads), the bidirectional pads' load (a limit of the kit's
 characterization) and the command's top-layer count (a `tool:` row). `runs/signoff.csv` is r27's
-record. The own clock check fails on skew (see Status).
+record. The own clock check fails on skew in r27 (see Status).
+
+Since the release, the flow has a skew stage (`flow/skew.tcl`) between the second sizing stage and the
+final one. Runs r28 and r29 restart from r27's sized database with it (not from an empty build folder;
+runs/r28_skew_stage.rst): in r29, at commit d387763, the own clock check passes (`core_clk` 0.469 ns and
+`lnk_rx_clk` 0.382 ns at slow), the sign-off command's open items are the same three, and the core's worst
+setup path fell to +0.233 ns, inside the 0.35 ns that the sizing stage holds for fill. A whole run with the
+skew stage from an empty build folder has not been made.
 
 ![Routed layout of run r27](runs/route_r27.png)
 
@@ -45,7 +52,8 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.148 ns (`pcix_cbe_n[3]`), `pcix_par` held by the delay cells of `flow/port_hold.tcl` | met | r27, 0fc9280 |
 | Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.622 to 2.897 ns at slow (own check) | met | r27, 0fc9280 |
 | Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | -0.084 ns at slow on 6 pads, +0.048 ns at typical, +0.161 ns at fast; clock and data matched cell for cell, the rest is 5% derate on the 10 pF pads (runs/r15_frozen_outline.rst, section 5) | open | r27, 0fc9280 |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.568 to 3.103 ns at slow, skew 0.535 ns at slow, 0.333 ns at typical, 0.206 ns at fast; `lnk_rx_clk` skew 0.549 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.30 ns, banks early by design | open (skew) | r27, 0fc9280 |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.568 to 3.103 ns at slow, skew 0.535 ns at slow, 0.333 ns at typical, 0.206 ns at fast; `lnk_rx_clk` skew 0.549 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.30 ns, banks early by design | open (skew) in the release | r27, 0fc9280 |
+| Clock trees, with the skew stage | as above | `core_clk` 2.568 to 3.037 ns at slow, skew 0.469 ns (0.296 typical, 0.193 fast); `lnk_rx_clk` 0.382 ns at slow (0.364, 0.476); bank offset 0.300 ns; port groups unchanged (own check, sign-off's extraction); r28 had 0.431 and 0.543 ns | met, restart from r27's sized database | r29, d387763 |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r27, 0fc9280 |
 | Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.360 ns, shift hold +0.116 ns | met | r27, 0fc9280 |
 | Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,202 cells; zero-delay shift of 5,059 bits passes; SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message | met | r27, 0fc9280 |
@@ -58,12 +66,13 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r27, 0fc9280 |
 | Decaps | one in every row gap that holds one | 24,380 of 24,380 row gaps wide enough hold one | met | r27, 0fc9280 |
 | Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.360 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r27, 0fc9280 |
+| Fill, with the skew stage | as above | the header registers that the skew stage clocks earlier take the core's worst setup path to +0.233 ns (`u_seq_table.grant[0]` to `u_tlp_tx.header_word[9]`), inside the stage's 0.35 ns fill margin; that path's loss to fill was not measured | margin not held | r29, d387763 |
 | DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); 1,484 recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r27, 0fc9280 |
 | LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r27, 0fc9280 |
 | Power | measured on the sustained workload | 179.3 mW at typical on the sustained workload (136.3 mW in the pads) | recorded | r27, 0fc9280 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r27, 0fc9280 |
 | Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r27, 0fc9280 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`); 98.0% of lines, 96.6% of branches | met | r27, 0fc9280 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output); 98.0% of lines, 96.6% of branches | met | r27, 0fc9280; proof at 0252929 |
 | Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r27, 0fc9280 |
 
 ## Status
@@ -84,20 +93,27 @@ Open, each in `signoff/pending` with its figure and cause:
   about 0.67 ns of the 0.9 ns budget, so the rest is a question of the specification's budget (attempts
   r08, r15, r19; -0.117 ns in r22, -0.138 ns in r24, -0.098 ns in r26).
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
-- The own clock check: `core_clk` register skew 0.535 ns at slow in r27 against the specification's 0.5 ns
-  (0.333 ns at typical), and the link domain's 0.549 ns at slow. Runs r19 (0.834 ns), r23 (gates at their
-  registers, 0.717 ns), r24 (0.766 ns) and r26 (gates split by the side of Row M, 0.521 ns) tried it. In
-  r24, 9,918 of 10,374 registers arrived within 0.43 ns; 54 collar registers of the western banks arrived
-  earlier and 402 registers behind clock gates later (runs/r26_release.rst, section 4).
+- The own clock check on the release: `core_clk` register skew 0.535 ns at slow in r27 against the
+  specification's 0.5 ns (0.333 ns at typical), and the link domain's 0.549 ns at slow. Runs r19
+  (0.834 ns), r23 (gates at their registers, 0.717 ns), r24 (0.766 ns) and r26 (gates split by the side
+  of Row M, 0.521 ns) tried it in the tree itself. The skew stage trims the tails on the routed database:
+  r28 gave 0.431 and 0.543 ns, r29 0.469 and 0.382 ns, both restarted from r27's sized database, so the
+  check passes on r29's layout but not yet on a layout built whole from an empty folder. In r29 the stage
+  took the core's worst setup path to +0.233 ns, inside the 0.35 ns that sizing holds for fill; the stage
+  does not yet keep that margin.
 - The timed BIST simulation at slow: four setup messages on link-domain registers (`u_lnk_if.tx_state[0]`,
   `tx_fall_frame`, `low_last`, `u_fifo_lnk_tx.read_gray[1]`) at 0.815 us in r27 (five in r24 and r26), when the bench's write of
   `LINK_DISABLE` asserts the link domain's reset asynchronously (`gorse_core.sv`, `link_reset_in_n`).
   Read in the waveforms (runs/r26_release.rst, section 3), each flagged clock edge comes 0.26 to 0.95 ns
   after that register's own `RESET_B` has fallen, with its output at the reset value; the kit's cell
   model and its Liberty both check setup on D whatever the reset. The run stays a fail.
-- Two surviving mutants that no legal stimulus can show (listed in `signoff/pending` with the reason).
+- Two surviving mutants of the draw (both bars met): `make formal` proves by k-induction that the
+  `sram_bank` one (fail flag never reset) changes no output of a BIST engine and its collar; the
+  `pcix_initiator` one differs only when a target signals Disconnect in clock 2 of a write, before
+  IRDY#, which the interface specification does not allow, so no bench test sees it.
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's, r19's, r24's, r26's and r27's layouts);
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's, r19's, r24's, r26's, r27's, r28's and
+  r29's layouts);
   `scripts/check_top_layer.py` stands in for it and passes.
 
 Also known and not closed: a stricter copy of the kit's antenna deck, which counts out drivers that only
