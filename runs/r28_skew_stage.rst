@@ -129,6 +129,15 @@ Sign-off on r28, lines as printed::
     SIGNOFF OPEN gorse_pxb (not signed off): 27 passed; open: routing, slack, electrical; not
     applicable: frozen, rebuilt, levels, faults
 
+Own checks on r28 (``make own-checks``): ``SCAN PASS 8 chains, longest 2202, 5059 bits checked`` and
+``XCHECK PASS 352 samples, every control output known``; the BIST simulation failed on its 900 s time-out
+(``BIST FAIL time-out after 900 s``; it ran in 590 s in r27), while r29's sign-off, its simulations and a
+CI run loaded the machine with about 19 runnable threads on 15 cores; it was not run again on r28. The
+layout checks did not run within ``make own-checks``: the checkout had moved on to d387763 by then, so
+make began to rebuild the skew stage for it, and that rebuild was stopped. ``scripts/check_layout.tcl``
+was run by hand on r28's database and extraction instead (table above; utilization, spares and decaps
+pass); current density and the top-layer check were not run on r28.
+
 Worst figures at sign-off against r27: ``core_clk`` setup at slow +0.330 ns (r27 +0.360 ns), now from
 ``u_seq_table.grant[0]`` to ``u_tlp_tx.header_word[9]``, whose registers capture earlier; hold +0.116 ns
 at fast (unchanged); worst output hold +0.148 ns (unchanged); transmit window -0.084 ns at slow

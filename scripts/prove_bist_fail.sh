@@ -29,7 +29,7 @@ sed -e "s|@ROOT@|$root|g" -e "s|@VARIANT@|$out/sram_bank_variant.sv|" \
 
 (cd "$out" && timeout 600 sby -f bist_fail.sby > sby.log 2>&1)
 status=$?
-summary=$(grep -E 'summary: (successful proof|failed assertion|engine_0 .* returned)|DONE' "$out/sby.log" | sed 's/^SBY [0-9:]* \[bist_fail\] //' | tr '\n' ';')
+summary=$(grep -E 'summary: (successful proof|failed assertion|engine_0 .* returned)|DONE' "$out/sby.log" | sed 's/^SBY  *[0-9:]* \[bist_fail\] //' | tr '\n' ';')
 if [ "$status" -eq 0 ] && grep -q 'DONE (PASS' "$out/sby.log" && grep -q 'successful proof by k-induction' "$out/sby.log"; then
     echo "PROOF PASS bist_fail $variant: $summary"
     exit 0

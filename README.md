@@ -135,7 +135,7 @@ sign-off command `signoff`, which the project needs for every check that it sign
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (18 minutes on a clean clone of commit 0252929) |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (18 minutes on a clean clone of commit 0252929, 25 minutes on 0c8e698 beside a running sign-off) |
 | `make bench`, `make mutants`, `make coverage` | the testbench runs, the mutants and coverage through `signoff` |
 | `make formal` | the proof (SymbiYosys, k-induction) that the BIST collar's fail flag needs no reset, with its control and its bad input |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
@@ -149,7 +149,8 @@ sign-off command `signoff`, which the project needs for every check that it sign
 
 A whole `make signoff` from an empty build folder takes about five and a half hours at `FLOW_THREADS=14
 THREADS=14`: in r27 the flow took 4 hours 1 minute (detailed route 72 minutes, the ECO 88) and the
-sign-off command about 76 minutes, most of it in DRC, and the own checks 34 more. The hand-off views
+sign-off command about 76 minutes, most of it in DRC, and the own checks 34 more. The skew stage, added
+since, took 28 minutes at 8 threads in r28 and 34 at 4 threads in r29. The hand-off views
 take about 5 minutes and the timed simulations (`make handoff-sims`, which needs `make handoff-tools`
 once for GPL Cver) about 35 beside a running sign-off.
 
