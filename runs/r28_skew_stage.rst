@@ -193,10 +193,18 @@ typ_1p20V_25C, fast_1p32V_m40C``. The core's window is 0.031 ns inside the budge
 again gave less than the stage's view, and r29 left the western collars' early subtree as it was, whose
 resize in r28 had raised the domain's earliest arrival by 0.03 ns.
 
-Sign-off on r29 (first checks, as printed)::
+Sign-off on r29, lines as printed::
 
     OPEN  electrical   19 of 28 items passed   (the bidirectional pads' 10.39 pF, pending row)
     OPEN  slack        55 of 57 items passed   (output_setup -0.084022 ns at slow, lnk_tx_data[5], pending row)
+    OPEN  routing      5 of 6 items passed, 2980 s   (top_layer, tool: row)
+    PASS  lvs          25 of 25 items passed, 3133 s
+    PASS  drc          3 of 3 items passed, 5048 s
+    SIGNOFF OPEN gorse_pxb (not signed off): 27 passed; open: routing, slack, electrical; not
+    applicable: frozen, rebuilt, levels, faults
+
+Its figures: clock pin slew 121.97 ps at typical, power 179.3 mW (136.3 mW in the pads), IR drop 0.50%,
+0 DRC markers, 519,014 vias, 6.08 m of wire.
 
 Worst figures at sign-off: ``core_clk`` setup at slow **+0.233 ns**, from ``u_seq_table.grant[0]`` to
 ``u_tlp_tx.header_word[9]``, whose registers the stage clocks earlier (r27 +0.360 ns, r28 +0.330 ns);
@@ -218,4 +226,8 @@ at this scale: the stage changed 22 clock cells and their nets.
 - Neither run is a release: both restart from r27's sized database. The release of record stays r27, whose
   own clock check fails.
 
-R29_SIGNOFF
+Own checks on r29, first pass, beside r29's sign-off and a CI run: ``SCAN PASS 8 chains, longest 2202,
+5059 bits checked`` and ``XCHECK PASS 352 samples, every control output known``; the BIST simulation
+failed on its 900 s time-out (``BIST FAIL time-out after 900 s``) under that load.
+
+R29_OWN
