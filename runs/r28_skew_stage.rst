@@ -223,6 +223,8 @@ at this scale: the stage changed 22 clock cells and their nets.
   measured. The stage's own view already read +0.217 ns after its edits; it should refuse an edit that
   takes setup under the fill margin, and r29 shows that a smaller set of edits suffices for the link
   domain (one gate driver) and nearly for the core (r28's early-side resize).
+- The BIST simulation of the final netlist times out on r28 and r29 (section 5); its cause must be read
+  before the skew stage can go into a release.
 - Neither run is a release: both restart from r27's sized database. The release of record stays r27, whose
   own clock check fails.
 
@@ -230,4 +232,11 @@ Own checks on r29, first pass, beside r29's sign-off and a CI run: ``SCAN PASS 8
 5059 bits checked`` and ``XCHECK PASS 352 samples, every control output known``; the BIST simulation
 failed on its 900 s time-out (``BIST FAIL time-out after 900 s``) under that load.
 
-R29_OWN
+Second pass, ``make own-checks`` after sign-off with the machine otherwise idle: ``SCAN PASS`` and
+``XCHECK PASS`` again, and the BIST simulation again ``BIST FAIL time-out after 900 s``, with an empty run
+log (its Verilator build took 1,135 s; r27's run printed ``BENCH PASS`` after 589.5 s of wall time). So the
+BIST simulation fails on both skew-stage layouts, r28's and r29's, and the cause was not read. The stage
+changes only clock buffers, so the netlist's function is the same; one possible cause is the zero-delay
+simulation itself, in which the removed buffers leave registers of one domain at different buffer depths
+and can let a clock edge race its data. Until it is read, a layout from the skew stage fails this own
+check.

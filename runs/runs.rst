@@ -128,7 +128,8 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 | r29 | `r28_skew_stage`_         | d387763  | skew stage (gate  | -0.084  | \-       | +0.104 | 0        | 0   | own clock check      |
 |     |                           |          | drivers first) on | (tx     |          |        |          |     | passes: 0.469 and    |
 |     |                           |          | r27's sized       | window) |          |        |          |     | 0.382 ns; core setup |
-|     |                           |          | database          |         |          |        |          |     | +0.233 ns            |
+|     |                           |          | database          |         |          |        |          |     | +0.233 ns; BIST      |
+|     |                           |          |                   |         |          |        |          |     | simulation timed out |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst

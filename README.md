@@ -19,8 +19,9 @@ Since the release, the flow has a skew stage (`flow/skew.tcl`) between the secon
 final one. Runs r28 and r29 restart from r27's sized database with it (not from an empty build folder;
 runs/r28_skew_stage.rst): in r29, at commit d387763, the own clock check passes (`core_clk` 0.469 ns and
 `lnk_rx_clk` 0.382 ns at slow), the sign-off command's open items are the same three, and the core's worst
-setup path fell to +0.233 ns, inside the 0.35 ns that the sizing stage holds for fill. A whole run with the
-skew stage from an empty build folder has not been made.
+setup path fell to +0.233 ns, inside the 0.35 ns that the sizing stage holds for fill. The BIST simulation
+of the final netlist timed out (900 s) on both r28's and r29's netlists, where r27's passed in 590 s, and
+its cause has not been read. A whole run with the skew stage from an empty build folder has not been made.
 
 ![Routed layout of run r27](runs/route_r27.png)
 
@@ -101,6 +102,9 @@ Open, each in `signoff/pending` with its figure and cause:
   check passes on r29's layout but not yet on a layout built whole from an empty folder. In r29 the stage
   took the core's worst setup path to +0.233 ns, inside the 0.35 ns that sizing holds for fill; the stage
   does not yet keep that margin.
+- The BIST simulation of the final netlist from the skew stage: it timed out at 900 s on r28's and r29's
+  netlists, with an empty run log, where r27's passed in 590 s; the cause was not read
+  (runs/r28_skew_stage.rst, section 5).
 - The timed BIST simulation at slow: four setup messages on link-domain registers (`u_lnk_if.tx_state[0]`,
   `tx_fall_frame`, `low_last`, `u_fifo_lnk_tx.read_gray[1]`) at 0.815 us in r27 (five in r24 and r26), when the bench's write of
   `LINK_DISABLE` asserts the link domain's reset asynchronously (`gorse_core.sv`, `link_reset_in_n`).
