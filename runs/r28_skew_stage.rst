@@ -239,4 +239,12 @@ BIST simulation fails on both skew-stage layouts, r28's and r29's, and the cause
 changes only clock buffers, so the netlist's function is the same; one possible cause is the zero-delay
 simulation itself, in which the removed buffers leave registers of one domain at different buffer depths
 and can let a clock edge race its data. Until it is read, a layout from the skew stage fails this own
-check.
+check. The layout checks of that pass, as printed::
+
+    PASS  utilization: start 0.522, final 0.633
+    PASS  clocks: skew, insertion delay, bank offset and port groups within budget at slow_1p08V_125C,
+          typ_1p20V_25C, fast_1p32V_m40C
+    PASS  spares: 134 groups, every instance within 138.8 um of one
+    PASS  decaps: 24392 of 24392 row gaps wide enough for a decap hold one
+    PASS  current_density: 1339612 resistors of VDD, VSS, worst 33.6% of the LEF limit on Metal1, within 70%
+    PASS  top_layer: 63229 routed signal nets of 63231, wired on Metal1 to Metal5 only
