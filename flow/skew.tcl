@@ -63,6 +63,13 @@ set late_master  sg13g2_buf_16
 set bypass_room  0.20
 # Hold is repaired after the edits only where they leave less than this.
 set skew_hold_floor 0.05
+# An edit is kept only if the worst setup slack of the captured clocks stays
+# at or above the size stage's fill margin (0.35 ns, specification, fill and
+# its load), or, where it stood below before the edit, gets no worse. In
+# run r29, without this rule, the edits took core setup from +0.390 to
+# +0.217 ns on the stage's view (u_seq_table.grant[0] to
+# u_tlp_tx.header_word[9], whose registers two edits brought earlier).
+set skew_setup_floor 0.35
 
 set block [ord::get_db_block]
 
@@ -289,37 +296,93 @@ proc is_series_buffer {inst} {
     return [expr {$sinks == 1 && $driver ne "NULL" && [is_buffer [[[$driver getInst] getMaster] getName]]}]
 }
 
+# A bypass is made in two steps so that the setup rule can undo it: the
+# loads move to the driving buffer's net first, and the buffer and its net
+# are removed only once the edit is kept.
 set joined_nets {}
-proc bypass {inst} {
-    global joined_nets
-    set in  [[$inst findITerm A] getNet]
-    set out [[$inst findITerm X] getNet]
+proc move_loads {from to} {
     set loads {}
     set cells {}
-    foreach iterm [$out getITerms] {
+    foreach iterm [$from getITerms] {
         if {![$iterm isOutputSignal]} {
             lappend loads $iterm
             lappend cells [$iterm getInst]
         }
     }
-    $in setDoNotTouch 0
-    $out setDoNotTouch 0
-    $inst setDoNotTouch 0
     with_touch $cells {
         foreach iterm $loads {
             $iterm disconnect
-            $iterm connect $in
+            $iterm connect $to
         }
     }
+    # Timing is found again in full: on this build, with only the timing
+    # graph's own update, the moved loads read the clock at their new net
+    # as if it arrived at 0 ns.
+    sta::find_timing 1
+}
+
+proc bypass_try {inst} {
+    set in  [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    $in setDoNotTouch 0
+    $out setDoNotTouch 0
+    $inst setDoNotTouch 0
+    # The moved loads are returned, so that the move can be undone.
+    set moved {}
+    foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend moved $iterm
+        }
+    }
+    move_loads $out $in
+    return $moved
+}
+
+proc bypass_undo {inst moved} {
+    set out [[$inst findITerm X] getNet]
+    set cells {}
+    foreach iterm $moved {
+        lappend cells [$iterm getInst]
+    }
+    with_touch $cells {
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $out
+        }
+    }
+    sta::find_timing 1
+}
+
+proc bypass_commit {inst} {
+    global joined_nets
+    set in  [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
     [$inst findITerm A] disconnect
     [$inst findITerm X] disconnect
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
     lappend joined_nets $in
-    # Timing is found again in full: on this build, with only the timing
-    # graph's own update, the moved loads read the clock at their new net
-    # as if it arrived at 0 ns.
     sta::find_timing 1
+}
+
+# Worst setup slack of the captured clocks; the forwarded link clock's
+# window is judged apart and stays false for the stage.
+proc setup_worst {} {
+    return [worst_slack -max]
+}
+
+set setup_last {}
+proc setup_worst_last {} {
+    global setup_last
+    return $setup_last
+}
+
+proc setup_kept {before} {
+    global skew_setup_floor
+    global setup_last
+    set after [setup_worst]
+    set setup_last $after
+    return [expr {$after >= min($skew_setup_floor, $before) - 0.001}]
 }
 
 proc resize {inst master} {
@@ -348,6 +411,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The forwarded link clock's window is judged apart, as in the ECO stage.
+set_false_path -to [get_clocks lnk_tx_clk]
+note [format "worst setup before the edits: %.3f ns, floor %.2f ns" [setup_worst] $skew_setup_floor]
 foreach domain $skew_domains {
     set values [domain_arrivals $domain]
     note "$domain before: [span_text $values]"
@@ -376,15 +442,22 @@ foreach domain $skew_domains {
                 set original [[$cell getMaster] getName]
                 if {$original ne $late_master && [$cell getName] ni $upsized} {
                     lappend upsized [$cell getName]
+                    set setup_before [setup_worst]
                     resize $cell $late_master
                     set trial [domain_arrivals $domain]
-                    if {[lindex $trial end 1] < $high - 0.005 && [lindex $trial 0 1] >= $low - 0.001} {
+                    set gain [expr {[lindex $trial end 1] < $high - 0.005 && [lindex $trial 0 1] >= $low - 0.001}]
+                    set kept [expr {$gain && [setup_kept $setup_before]}]
+                    if {$kept} {
                         set values $trial
                         note [format "  resize %s %s to %s (%s, registers %.3f to %.3f ns before): domain now %s" \
                             [$cell getName] $original $late_master [plain_name $late] {*}$span [span_text $values]]
                         set done 1
                     } else {
                         resize $cell $original
+                        if {$gain} {
+                            note [format "  resize %s to %s not kept (setup %.3f ns after it)" \
+                                [$cell getName] $late_master [setup_worst_last]]
+                        }
                     }
                 }
             }
@@ -395,7 +468,14 @@ foreach domain $skew_domains {
                 set span [subtree_span $cell $domain]
                 if {![llength $span] || [lindex $span 0] - $bypass_room < $low} continue
                 set name [$cell getName]
-                bypass $cell
+                set setup_before [setup_worst]
+                set moved [bypass_try $cell]
+                if {![setup_kept $setup_before]} {
+                    note [format "  bypass %s not kept (setup %.3f ns after it)" $name [setup_worst_last]]
+                    bypass_undo $cell $moved
+                    continue
+                }
+                bypass_commit $cell
                 set values [domain_arrivals $domain]
                 note [format "  bypass %s (%s, registers %.3f to %.3f ns): domain now %s" \
                     $name [plain_name $late] {*}$span [span_text $values]]
@@ -427,12 +507,13 @@ foreach domain $skew_domains {
                 set original [[$cell getMaster] getName]
                 set goal [expr {$high - $skew_target}]
                 set best {}
+                set setup_before [setup_worst]
                 foreach master $early_masters {
                     if {$master eq $original} continue
                     if {[lsearch $early_masters $master] < [lsearch $early_masters $original]} continue
                     resize $cell $master
                     set trial [subtree_span $cell $domain]
-                    if {[lindex $trial 1] > $high} continue
+                    if {[lindex $trial 1] > $high || ![setup_kept $setup_before]} continue
                     set best [list $master $trial]
                     if {[lindex $trial 0] >= $goal} break
                 }
@@ -468,8 +549,9 @@ puts "skew: $edits clock edits"
 # ----------------------------------------------------------------------------
 # Registers that now capture earlier or launch later can lose hold; those
 # left under the floor are repaired, as the ECO stage repairs them.
+note [format "worst setup after the edits: %.3f ns" [setup_worst]]
+unset_path_exceptions -to [get_clocks lnk_tx_clk]
 report_slack_by_clock ${stage}_timing_after.rpt "after the skew edits, on the extraction from before them" {max min}
-# The forwarded link clock's window is judged apart, as in the ECO stage.
 set_false_path -to [get_clocks lnk_tx_clk]
 set hold_worst [worst_slack -min]
 note [format "worst hold after the edits: %.3f ns" $hold_worst]

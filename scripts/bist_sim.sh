@@ -8,7 +8,10 @@ cd "$(dirname "$0")/.."
 
 netlist="${1:-}"
 out="${BIST_OUT:-build/bistsim/run}"
-seconds="${BIST_SECONDS:-900}"
+# The time-out only stops a hung run. r27's netlist ran in 590 s and r29's in
+# 679 s on an idle machine, and r29's ran past 900 s twice beside a sign-off
+# run, so the bound leaves three times the idle figure.
+seconds="${BIST_SECONDS:-2400}"
 kit="${PDK_ROOT:-}/ihp-sg13g2/libs.ref"
 
 fail() {
