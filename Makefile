@@ -8,7 +8,7 @@ SIGNOFF_OUT    := build/signoff
 THREADS        ?= 8
 SYNTH_NETLIST   = build/flow/orfs/results/ihp-sg13g2/gorse_pxb/base/1_2_yosys.v
 
-.PHONY: all model bench mutants coverage formal place early check-floorplan xcheck layout signoff own-checks handoff ci clean
+.PHONY: all model bench mutants coverage formal place early check-floorplan xcheck layout signoff own-checks own-sims handoff ci clean
 
 all: place
 
@@ -71,20 +71,33 @@ SCAN_CHAINS    = build/flow/scan_chains.txt
 layout: flow-gds
 
 # The command runs whole and records its main figures in runs/signoff.csv
-# (commit that file with the run), then every own check runs even when one before it
+# (commit that file with the run). The netlist simulations need only the
+# final netlist, so they run beside it (about 45 minutes in r29, mostly the
+# BIST model's compile); the layout checks read its extraction and IR
+# results and follow it. Every own check runs even when one before it
 # failed, and the target fails if any did.
+OWN_SIMS_LOG   = build/own_sims.log
+
 signoff: layout
 	status=0; \
+	$(MAKE) --no-print-directory own-sims > $(OWN_SIMS_LOG) 2>&1 & sims=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$sims || status=1; \
+	cat $(OWN_SIMS_LOG); \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
 	exit $$status
 
 own-checks:
 	status=0; \
+	$(MAKE) --no-print-directory own-sims || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status
+
+own-sims:
+	status=0; \
 	scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS) || status=1; \
 	scripts/bist_sim.sh $(FINAL_NETLIST) || status=1; \
 	scripts/xcheck.sh $(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory layout-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

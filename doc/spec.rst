@@ -620,8 +620,10 @@ registers that launch into an output pad's cell (the link's transmit registers a
 muxes) keep their designed offsets. The stage aims at 0.40 ns, 0.1 ns inside the figure above, since a
 joined net keeps the driving buffer's old parasitics until it is routed and extracted again. In run r29
 it brought ``core_clk`` to 0.469 ns and ``lnk_rx_clk`` to 0.382 ns at the slow corner on sign-off's
-extraction. It does not yet keep the sizing stage's setup margin for fill (section 8.5): registers that
-it clocks earlier took the core's worst setup path from +0.360 to +0.233 ns in r29.
+extraction, but registers that it clocked earlier took the core's worst setup path to +0.233 ns, inside
+the sizing stage's margin for fill (section 8.5). The stage therefore keeps an edit only if the worst
+setup slack of the captured clocks stays at 0.35 ns or above, or, where it already stood below, gets no
+worse. A bypass is first made by moving the loads, and undone if the rule refuses it.
 
 The ten ``ddr_out`` muxes of the transmit pads, ``lnk_tx_clk`` among them, are placed at their pads. The
 link clock reaches their selects from the receive clock pad through one buffer to the centre of the

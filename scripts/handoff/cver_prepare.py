@@ -73,13 +73,37 @@ PATH = re.compile(r"^\s*\(.*=>.*\)\s*=\s*\(.*\);\s*$")
 # input is selected, as the Liberty's conditions have it.
 SELECTED = {"D": "(SCE == 1'b0)", "GATE": "(SCE == 1'b0)", "SCD": "(SCE == 1'b1)"}
 
+# A register's data checks hold only while its asynchronous reset and set
+# are released. When a reset asserts, registers that it reaches first change
+# the inputs of those it reaches later, near their clock edges, and the kit
+# flags those too although they are held at that edge. Release stays checked
+# by the recovery and removal checks.
+RELEASED = ("RESET_B", "SET_B")
 
-def selected(line, scan):
+
+# Cver takes one operator in a check's condition, so a condition of several
+# terms becomes a wire of the model, declared ahead of its specify block.
+def conditions(data, scan, resets):
+    terms = [SELECTED[data]] if scan and data in SELECTED else []
+    return terms + [f"({pin} == 1'b1)" for pin in resets]
+
+
+def condition_wires(ports, scan, resets):
+    return [f"\twire check_{data} = {' && '.join(conditions(data, scan, resets))};"
+            for data in ("D", "SCD", "SCE", "GATE")
+            if data in ports and len(conditions(data, scan, resets)) > 1]
+
+
+def selected(line, scan, resets):
     match = re.match(r"^(\s*)\$setuphold \((posedge CLK), ((?:pos|neg)edge) (\w+), (.*)$", line)
-    if not scan or not match or match.group(4) not in SELECTED:
+    if not match:
         return line
     indent, reference, edge, data, rest = match.groups()
-    return f"{indent}$setuphold ({reference} &&& {SELECTED[data]}, {edge} {data}, {rest}"
+    terms = conditions(data, scan, resets)
+    if not terms:
+        return line
+    condition = terms[0] if len(terms) == 1 else f"check_{data}"
+    return f"{indent}$setuphold ({reference} &&& {condition}, {edge} {data}, {rest}"
 
 
 def cells(text, storage_delay):
@@ -88,10 +112,16 @@ def cells(text, storage_delay):
     seen = set()
     pending_condition = False
     scan = False
+    resets = []
+    ports = []
     for line in text.splitlines():
         stripped = line.strip()
         if stripped.startswith("module "):
             scan = re.search(r"\bSCE\b", stripped) is not None
+            resets = [pin for pin in RELEASED if re.search(rf"\b{pin}\b", stripped)]
+            ports = re.findall(r"\w+", stripped.split("(", 1)[-1])
+        if stripped.startswith("specify"):
+            out.extend(condition_wires(ports, scan, resets))
         if stripped.startswith("specify"):
             in_specify = True
             seen = set()
@@ -126,7 +156,7 @@ def cells(text, storage_delay):
             continue
         if pending_condition:
             raise SystemExit(f"cver_prepare: condition without a path before: {stripped}")
-        out.extend(selected(check, scan) for check in short_check(line))
+        out.extend(selected(check, scan, resets) for check in short_check(line))
     return "\n".join(out) + "\n"
 
 

@@ -30,13 +30,16 @@ the sizing stage then resizes cells twice, each time on a fresh extraction scale
 sign-off scales it, so that its last view of setup and bank-pin slew is sign-off's. The skew stage
 (`flow/skew.tcl`) then trims the ends of the `core_clk` and `lnk_rx_clk` register arrivals on the routed
 database: it takes out a series clock buffer above the latest registers, or gives the earliest a smaller
-buffer, one subtree at a time, and routes only the nets that it changes. The final stage
+buffer, one subtree at a time, keeps an edit only while the worst setup slack stays at the sizing
+stage's 0.35 ns fill margin, and routes only the nets that it changes. The final stage
 routes again each net whose extraction of the last sizing stage leaves a pin apart from its driver
 (`flow/split_nets.py`), since sign-off's extraction splits such a net the same way.
 
 ## Sign-off
 
-`make signoff` runs the whole command with `--record` and then the own checks. Commit
+`make signoff` runs the whole command with `--record`, the netlist simulations of the own checks beside
+it (`make own-sims`, log in `build/own_sims.log`), and the layout checks after it, since they read its
+extraction and IR results. Commit
 `runs/signoff.csv` with the run's record. While working, run groups of checks with their own output
 folder, since every run empties its folder first:
 
