@@ -260,14 +260,15 @@ that it wrote, and names any view that could not be made.
 
 ``make scan-sdf`` shifts a pattern through every chain of the final netlist and captures once, and
 ``make bist-sdf`` runs the BIST sequence of section 7 and a second run with a stuck bit forced into one
-bank's model, both with SDF at the slow and fast corners and timing checks on. On run r27's database the
-scan runs passed at both corners with no timing-check message (5,058 flush and 12,556 captured bits). The
-BIST runs gave the right result at both corners (43.8 us at slow, 43.9 us at fast, and the forced fault
-reported for its bank alone at slow), passed at fast, and failed at slow on four setup messages at
-link-domain registers when the write of ``LINK_DISABLE`` asserts the link domain's reset; the cells'
-models check setup whatever the reset pin (the README lists it). The runs of r17 and r19 passed at both
-corners. The pad list is
-generated from the final database by ``make pads-doc``.
+bank's model, both with SDF at the slow and fast corners and timing checks on. A register's data checks
+hold only while its asynchronous reset and set are released, and its recovery and removal checks always.
+On run r27's database the scan runs passed at both corners with no timing-check message (5,058 flush and
+12,556 captured bits), and the BIST runs gave the right result at both corners (43.8 us at slow, 43.9 us
+at fast, and the forced fault reported for its bank alone at slow). With the kit's data checks as stated,
+which ignore the reset, the slow BIST run gave four setup messages at link-domain registers that the
+link domain's reset, asserted by the write of ``LINK_DISABLE``, held at the flagged edges; with the
+reset condition it passes. On run r30's database every timed run passes. The pad list is generated from
+the final database by ``make pads-doc``.
 
 The figures below are estimates or were not checked:
 

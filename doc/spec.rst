@@ -623,7 +623,10 @@ it brought ``core_clk`` to 0.469 ns and ``lnk_rx_clk`` to 0.382 ns at the slow c
 extraction, but registers that it clocked earlier took the core's worst setup path to +0.233 ns, inside
 the sizing stage's margin for fill (section 8.5). The stage therefore keeps an edit only if the worst
 setup slack of the captured clocks stays at 0.35 ns or above, or, where it already stood below, gets no
-worse. A bypass is first made by moving the loads, and undone if the rule refuses it.
+worse. A bypass is first made by moving the loads, and undone if the rule refuses it. In run r30 the rule
+refused both edits at the header gate, and the stage closed ``core_clk`` from the early side (smaller
+buffers on the western collars' register roots and three gate drivers) to 0.431 ns, with the worst setup
+path at +0.360 ns.
 
 The ten ``ddr_out`` muxes of the transmit pads, ``lnk_tx_clk`` among them, are placed at their pads. The
 link clock reaches their selects from the receive clock pad through one buffer to the centre of the

@@ -131,6 +131,12 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | database          |         |          |        |          |     | +0.233 ns; BIST      |
 |     |                           |          |                   |         |          |        |          |     | simulation timed out |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r30 | `r30_skew_rule`_          | 6832b2d, | skew stage with   | -0.084  | \-       | +0.116 | 0        | 0   | every own check      |
+|     |                           | c676b47  | its setup rule on | (tx     |          |        |          |     | passes: 0.431 and    |
+|     |                           |          | r27's sized       | window) |          |        |          |     | 0.382 ns; core setup |
+|     |                           |          | database          |         |          |        |          |     | +0.360 ns; timed     |
+|     |                           |          |                   |         |          |        |          |     | BIST passes at slow  |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -147,3 +153,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r26_release: r26_release.rst
 .. _r27_release: r27_release.rst
 .. _r28_skew_stage: r28_skew_stage.rst
+.. _r30_skew_rule: r30_skew_rule.rst
