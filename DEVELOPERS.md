@@ -39,8 +39,7 @@ routes again each net whose extraction of the last sizing stage leaves a pin apa
 
 `make signoff` runs the whole command with `--record`, the netlist simulations of the own checks beside
 it (`make own-sims`, log in `build/own_sims.log`), and the layout checks after it, since they read its
-extraction and IR results. Commit
-`runs/signoff.csv` with the run's record. While working, run groups of checks with their own output
+extraction and IR results. Commit `runs/signoff.csv` with the run's record. While working, run groups of checks with their own output
 folder, since every run empties its folder first:
 
     signoff run signoff/gorse_pxb.toml -j 8 --out /var/cache/gorse/partial --only slack,clocks,electrical
