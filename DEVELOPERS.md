@@ -48,6 +48,20 @@ A whole run took 65 minutes at `-j 14` in run r26, most of it in DRC (the kit's 
 out, as `signoff/gorse_pxb.toml` sets). Every miss stands in `signoff/pending` with its
 figure and run; a row under which nothing fails must go.
 
+## Release run
+
+A release is one `make signoff FLOW_THREADS=14 THREADS=14` in a clean clone with an empty build folder,
+with the hand-off beside it. Once the command prints its `parasitics` line, the views and the timed
+simulations can start from the same files, named by the build folder's real path so that make takes
+them as they stand and rebuilds nothing:
+
+    make handoff HANDOFF_FLOW=/var/cache/gorse/build/flow HANDOFF_THREADS=1
+    make handoff-sims HANDOFF_FLOW=/var/cache/gorse/build/flow
+
+In r27 the whole run took 5 hours 50 minutes; with the skew stage (about 25 minutes) and the own
+simulations beside the command (about 35 minutes less), about as long again. Start it early, since the
+record follows it.
+
 ## Records
 
 Every run that decides something gets a row in `runs/runs.rst` and a short record in `runs/`, with
