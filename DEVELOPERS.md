@@ -59,8 +59,8 @@ them as they stand and rebuilds nothing:
     make handoff-sims HANDOFF_FLOW=/var/cache/gorse/build/flow
 
 In r27 the whole run took 5 hours 50 minutes; with the skew stage (about 25 minutes) and the own
-simulations beside the command, so that only the 8 minutes of layout checks follow it (r30), about as long again. Start it early, since the
-record follows it.
+simulations beside the command, so that only the 8 minutes of layout checks follow it (r30), about as
+long again. Start it early, since the record follows it.
 
 ## Records
 
