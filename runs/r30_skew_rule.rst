@@ -118,6 +118,10 @@ Own checks, as printed::
     PASS  current_density: 1339874 resistors of VDD, VSS, worst 33.5% of the LEF limit on Metal1, within 70%
     PASS  top_layer: 63246 routed signal nets of 63248, wired on Metal1 to Metal5 only
 
+``make layout-cases`` on r30's database: each of the eight bad inputs failed its own check (``clocks``,
+``decaps``, ``current_density``, ``fill``, both ``spares`` cases, ``top_layer``, ``utilization``), so the
+target passed.
+
 The routed picture of r30 (``runs/route_r30.png``, 800 x 400 from its final DEF by ``flow/image.py``) is
 the same image as r27's and r29's at that scale, since only clock buffers changed.
 
