@@ -19,9 +19,9 @@ r30 is a copy of r29's build folder, whose stages up to ``size2`` are r27's own 
 checkout of commit 6832b2d with the simulation scripts and ``Makefile`` of commit c676b47.
 ``make flow-skew FLOW_THREADS=8`` printed ``flow: skew inputs changed`` and ran the skew stage alone
 (25 minutes); ``make layout FLOW_THREADS=8`` then ran ``skew_extract``, ``final`` and ``gds``. The whole
-``signoff run signoff/gorse_pxb.toml -j 12`` ran without ``--record``, with ``make handoff`` and ``make
-handoff-sims`` beside it once its extraction was written, then ``make own-sims`` and ``make
-layout-checks``. The run does not start from an empty build folder, so it is not a release.
+``signoff run signoff/gorse_pxb.toml -j 12`` ran without ``--record``, with ``make handoff``, ``make
+handoff-sims`` and ``make handoff-cases`` beside it once its extraction was written, ``make own-sims``
+beside its last 20 minutes, and ``make layout-checks`` after it. The run does not start from an empty build folder, so it is not a release.
 
 2 The setup rule
 ================
