@@ -146,7 +146,7 @@ sign-off command `signoff`, which the project needs for every check that it sign
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (16 minutes on a clean clone of commit be6a77a with the machine otherwise idle, 25 minutes on 0c8e698 beside a running sign-off) |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (14 minutes on a clean clone of commit a8a0ea7 and 16 on be6a77a with the machine otherwise idle, 25 minutes on 0c8e698 beside a running sign-off) |
 | `make bench`, `make mutants`, `make coverage` | the testbench runs, the mutants and coverage through `signoff` |
 | `make formal` | the proof (SymbiYosys, k-induction) that the BIST collar's fail flag needs no reset, with its control and its bad input |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
