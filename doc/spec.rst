@@ -637,7 +637,12 @@ the same ``sg13g2_IOPadOut30mA``. The forwarded clock and the data share the rec
 ahead of the leaves. Sign-off gives a clock that is data no credit for a shared buffer, so the 5% derate
 acts on the whole of both paths, and the output pad's rise and fall into 10 pF differ by about 0.3 ns at
 the slow corner. Only three of the link pads face Row N's centre gap, so most muxes stand just below
-Row N, and their wires to the pads differ by up to about 300 um.
+Row N, and their wires to the pads differ by up to about 300 um. The pad rises about 0.67 ns slower than it falls
+into 10 pF at the slow corner, so with matched paths the data sat at the late end of the window (setup
+-0.084 ns, hold +0.634 ns at slow in run r30). The skew stage therefore puts one ``sg13g2_dlygate4sd1_1``
+ahead of the clock's pad driver, which moves the forwarded clock later at every corner. In run r31 the
+window reads setup +0.155 ns and hold +0.382 ns at slow, and +0.259 and +0.704 ns at fast. The cell drives
+only the pad driver's input, since driving the wire to the pad itself it delayed the clock about 1.4 ns.
 
 8 Floorplan
 ===========

@@ -545,6 +545,34 @@ foreach domain $skew_domains {
 puts "skew: $edits clock edits"
 
 # ----------------------------------------------------------------------------
+# Forwarded clock delay
+# ----------------------------------------------------------------------------
+# Clock and data of the link transmitter are matched cell for cell, but the
+# 30 mA pad into 10 pF rises 0.67 ns slower than it falls at slow (4.422 ns
+# against 3.752 ns in r30), so the data sat at the late end of the window:
+# setup -0.084 ns and hold +0.634 ns at slow on sign-off's extraction. One
+# delay cell ahead of the clock's pad driver moves the forwarded clock
+# later. It goes ahead of the driver, not of the pad: driving the pad's wire
+# itself, it took the clock 1.4 ns later at slow in run r31's first pass.
+set tx_clock_delay_cell sg13g2_dlygate4sd1_1
+if {[$block findInst lnk_tx_clock_delay] ne "NULL"} {
+    error "skew: lnk_tx_clock_delay is already in the database"
+}
+set tx_clock_pin [[$block findInst pad_lnk_tx_clk] findITerm c2p]
+set tx_clock_driver [[net_driver [$tx_clock_pin getNet]] getInst]
+set tx_clock_net [[$tx_clock_driver findITerm A] getNet]
+lassign [$tx_clock_driver getLocation] x y
+set tx_clock_flags [list [$tx_clock_net isDoNotTouch] [$tx_clock_driver isDoNotTouch]]
+$tx_clock_net setDoNotTouch 0
+$tx_clock_driver setDoNotTouch 0
+insert_buffer -buffer_cell $tx_clock_delay_cell -load_pins [get_pins [$tx_clock_driver getName]/A] \
+    -location [list [microns $x] [expr {[microns $y] - 4}]] \
+    -buffer_name lnk_tx_clock_delay -net_name lnk_tx_clock_delay_net
+$tx_clock_net setDoNotTouch [lindex $tx_clock_flags 0]
+$tx_clock_driver setDoNotTouch [lindex $tx_clock_flags 1]
+note "$tx_clock_delay_cell lnk_tx_clock_delay ahead of [$tx_clock_driver getName], which drives pad_lnk_tx_clk"
+
+# ----------------------------------------------------------------------------
 # Timing after the edits
 # ----------------------------------------------------------------------------
 # Registers that now capture earlier or launch later can lose hold; those

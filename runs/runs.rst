@@ -137,6 +137,11 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | database          |         |          |        |          |     | +0.360 ns; timed     |
 |     |                           |          |                   |         |          |        |          |     | BIST passes at slow  |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r31 | `r31_tx_clock_delay`_     | see      | delay on the      | +0.155  | \-       | +0.116 | 0        | \-  | slack group passes,  |
+|     |                           | record   | forwarded clock;  | (tx     |          |        |          |     | transmit window      |
+|     |                           |          | sign-off's slack  | window) |          |        |          |     | closed; rest of      |
+|     |                           |          | group read        |         |          |        |          |     | sign-off not read    |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -154,3 +159,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r27_release: r27_release.rst
 .. _r28_skew_stage: r28_skew_stage.rst
 .. _r30_skew_rule: r30_skew_rule.rst
+.. _r31_tx_clock_delay: r31_tx_clock_delay.rst

@@ -22,6 +22,8 @@ r30 (runs/r30_skew_rule.rst), at commits 6832b2d and c676b47, every own check pa
 0.431 ns and `lnk_rx_clk` 0.382 ns at slow), the core's worst setup path keeps +0.360 ns, the netlist
 simulations pass at both corners, and the sign-off command's open items are the same three. A whole run
 with the skew stage from an empty build folder has not been made, so r30 is not a release.
+In r31 the skew stage also delays the forwarded link clock by one delay cell, and sign-off's slack group
+passes at every corner, the transmit window included (+0.155 ns at slow); its other groups were not read.
 
 ![Routed layout of run r27](runs/route_r27.png)
 
@@ -54,7 +56,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.116 ns at fast, on a scan-data input in `u_seq_table` | met | r27, 0fc9280 |
 | PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.148 ns (`pcix_cbe_n[3]`), `pcix_par` held by the delay cells of `flow/port_hold.tcl` | met | r27, 0fc9280 |
 | Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.622 to 2.897 ns at slow (own check) | met | r27, 0fc9280 |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | -0.084 ns at slow on 6 pads, +0.048 ns at typical, +0.161 ns at fast; clock and data matched cell for cell, the rest is 5% derate on the 10 pF pads (runs/r15_frozen_outline.rst, section 5) | open | r27, 0fc9280 |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.155 ns and hold +0.382 ns at slow, +0.196 and +0.562 ns at typical, +0.259 and +0.704 ns at fast (sign-off's slack group; r27 had -0.084 ns at slow) | met, restart from r27's sized database, whole sign-off not yet read | r31, see runs/r31_tx_clock_delay.rst |
 | Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.568 to 3.103 ns at slow, skew 0.535 ns at slow, 0.333 ns at typical, 0.206 ns at fast; `lnk_rx_clk` skew 0.549 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.30 ns, banks early by design | open (skew) in the release | r27, 0fc9280 |
 | Clock trees, with the skew stage | as above | `core_clk` 2.674 to 3.105 ns at slow, skew 0.431 ns (0.273 typical, 0.177 fast); `lnk_rx_clk` 0.382 ns at slow (0.364, 0.476); bank offset 0.408 ns; port groups unchanged (own check, sign-off's extraction); r29 had 0.469 and 0.382 ns | met, restart from r27's sized database | r30, 6832b2d |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r27, 0fc9280 |
@@ -91,10 +93,11 @@ hand step, every sign-off check passes but the items listed below.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The link transmit window, -0.084 ns at slow on 6 pads (+0.048 ns at typical): clock and data are
-  matched cell for cell, and 5% derates on the 10 pF pads and on the shared receive-clock path take
-  about 0.67 ns of the 0.9 ns budget, so the rest is a question of the specification's budget (attempts
-  r08, r15, r19; -0.117 ns in r22, -0.138 ns in r24, -0.098 ns in r26).
+- The link transmit window in the release, -0.084 ns at slow on 6 pads: the data pads rise 0.67 ns
+  later than the clock pad falls at slow, so matched paths left the data at the late end of the window.
+  In r31 the skew stage puts one delay cell ahead of the clock's pad driver, and sign-off's slack group
+  passes at every corner (+0.155 ns setup, +0.382 ns hold at slow), so its pending row is gone; r31's
+  whole sign-off and own checks were not read (runs/r31_tx_clock_delay.rst).
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
 - The own clock check on the release: `core_clk` register skew 0.535 ns at slow in r27 against the
   specification's 0.5 ns (0.333 ns at typical), and the link domain's 0.549 ns at slow. Runs r19
