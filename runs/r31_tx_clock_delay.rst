@@ -22,7 +22,7 @@ alone centres it. The skew stage now puts one ``sg13g2_dlygate4sd1_1`` ahead of 
 1 How the run was made
 ======================
 
-r31 is a copy of r30's build folder under a checkout of the commit that adds the delay cell; ``make
+r31 is a copy of r30's build folder under a checkout whose flow is that of commit 3b98c02; ``make
 layout FLOW_THREADS=8`` ran the skew stage, ``skew_extract``, ``final`` and ``gds``, and ``signoff run
 signoff/gorse_pxb.toml -j 12`` started on it.
 

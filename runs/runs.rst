@@ -137,8 +137,8 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | database          |         |          |        |          |     | +0.360 ns; timed     |
 |     |                           |          |                   |         |          |        |          |     | BIST passes at slow  |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
-| r31 | `r31_tx_clock_delay`_     | see      | delay on the      | +0.155  | \-       | +0.116 | 0        | \-  | slack group passes,  |
-|     |                           | record   | forwarded clock;  | (tx     |          |        |          |     | transmit window      |
+| r31 | `r31_tx_clock_delay`_     | 3b98c02  | delay on the      | +0.155  | \-       | +0.116 | 0        | \-  | slack group passes,  |
+|     |                           |          | forwarded clock;  | (tx     |          |        |          |     | transmit window      |
 |     |                           |          | sign-off's slack  | window) |          |        |          |     | closed; rest of      |
 |     |                           |          | group read        |         |          |        |          |     | sign-off not read    |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+

@@ -56,7 +56,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.116 ns at fast, on a scan-data input in `u_seq_table` | met | r27, 0fc9280 |
 | PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.148 ns (`pcix_cbe_n[3]`), `pcix_par` held by the delay cells of `flow/port_hold.tcl` | met | r27, 0fc9280 |
 | Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.622 to 2.897 ns at slow (own check) | met | r27, 0fc9280 |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.155 ns and hold +0.382 ns at slow, +0.196 and +0.562 ns at typical, +0.259 and +0.704 ns at fast (sign-off's slack group; r27 had -0.084 ns at slow) | met, restart from r27's sized database, whole sign-off not yet read | r31, see runs/r31_tx_clock_delay.rst |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.155 ns and hold +0.382 ns at slow, +0.196 and +0.562 ns at typical, +0.259 and +0.704 ns at fast (sign-off's slack group; r27 had -0.084 ns at slow) | met, restart from r27's sized database, whole sign-off not yet read | r31, 3b98c02 |
 | Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.568 to 3.103 ns at slow, skew 0.535 ns at slow, 0.333 ns at typical, 0.206 ns at fast; `lnk_rx_clk` skew 0.549 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.30 ns, banks early by design | open (skew) in the release | r27, 0fc9280 |
 | Clock trees, with the skew stage | as above | `core_clk` 2.674 to 3.105 ns at slow, skew 0.431 ns (0.273 typical, 0.177 fast); `lnk_rx_clk` 0.382 ns at slow (0.364, 0.476); bank offset 0.408 ns; port groups unchanged (own check, sign-off's extraction); r29 had 0.469 and 0.382 ns | met, restart from r27's sized database | r30, 6832b2d |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r27, 0fc9280 |
