@@ -352,7 +352,10 @@ data phase. The data phase holds the message class and index as listed below.
 |                |                                          | (section 6.6), and for a host read     |
 |                |                                          | accepted after ``pcix_if`` has seen    |
 |                |                                          | the link go down, while it is still    |
-|                |                                          | down                                   |
+|                |                                          | down. A host read that a loss of the   |
+|                |                                          | link ends while the link is starting   |
+|                |                                          | also gets index 0, because ``pcix_if`` |
+|                |                                          | only sees a link that was up go down   |
 +----------------+------------------------------------------+----------------------------------------+
 | 0x0201_0000    | Class 2, index 1, sequence lost in a     | When a core reset, or a loss of the    |
 |                | reset                                    | link, ends a host read that was owed   |
@@ -1260,6 +1263,8 @@ same tag, in the cases below.
   next link loss or core reset steps ``pcix_if`` to 1, which the core takes, and which equals g when g is 1.
 - A link loss or a core reset while the PCI-X domain is in reset, including ``rst_n`` together with
   ``pcix_rst_n`` (section 8.4), takes no step. The core takes 0, which equals the old value when that was 0.
+- A link loss followed by ``pcix_rst_n`` before the next link-up steps ``pcix_if`` and then returns it to 0,
+  and the core follows it to 0 while the link is not up, which equals the old value when that was 0.
 - Eight steps between the request and its late completion.
 
 6 Transfers

@@ -44,12 +44,14 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_b
          "tb/bank_macro_model.sv"]
 
 # ---------------------------------------------------------------- bench
-# Memory BIST against an injected bank fault, and the link pads under test mode
+# Memory BIST against an injected bank fault, the link pads under test mode,
+# and directed cases of resets, BIST and split completions
 [[extra_bench]]
 top      = "gorse_tb"
 files    = ["tb/tb_pkg.sv", "tb/ref_model.sv", "tb/scoreboard.sv", "tb/pcix_host.sv",
             "tb/link_companion.sv", "tb/gorse_tb.sv"]
-plusargs = ["+test=bist_fault", "+test=scan_mode"]
+plusargs = ["+test=bist_fault", "+test=scan_mode", "+test=tag_sessions", "+test=short_resets",
+            "+test=bist_link_up", "+test=split_length", "+test=link_held_read"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]

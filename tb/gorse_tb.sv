@@ -2011,6 +2011,421 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Test: PCIe tags across a run of resets
+  // ==========================================================================
+  // The answer to one host read is kept across each reset and released ahead
+  // of the answer to the next read, which gets the same tag number in the new
+  // session. The kept answer carries inverted data, so if it is taken the
+  // host sees wrong bytes.
+  localparam bit [31:0] TAG_READ_AT = 32'h3000;
+
+  task automatic hold_one_read(output int tg, output bit [7:0] tag);
+    u_link.hold_reads = 1;
+    tg = u_host.read_block_nb(bar(TAG_READ_AT), 256);
+    `WAIT_FOR(u_link.answers.size() == 1, 50us, "the held host read at the device")
+    tag = u_link.answers[0].request.tag;
+    u_link.answers[0].keep = 1;
+  endtask
+
+  task automatic stale_answer_dropped(int old_tg, bit [7:0] old_tag, int min_step, int max_step, string after);
+    int        tg;
+    bit [7:0]  new_tag;
+    bit [2:0]  step;
+    bit [31:0] e0, e1;
+
+    u_host.wait_seq(old_tg);
+    check(u_host.seq_final[old_tg].error && u_host.seq_final[old_tg].message == SCM_SEQUENCE_LOST,
+          $sformatf("host read owed across %s did not end with message 0x02010000", after));
+
+    // same tag number, new session
+    tg = u_host.read_block_nb(bar(TAG_READ_AT), 256);
+    `WAIT_FOR(u_link.answers.size() == 2, 50us, "the new read next to the kept answer")
+    new_tag = u_link.answers[1].request.tag;
+    step    = new_tag[7:5] - old_tag[7:5];
+    note($sformatf("%s: after %s tag %h, before it %h", test_name, after, new_tag, old_tag));
+    check(new_tag[4:0] == old_tag[4:0],
+          $sformatf("new read after %s took tag %h, not the number of the kept tag %h", after, new_tag, old_tag));
+    check(step >= min_step && step <= max_step,
+          $sformatf("generation stepped by %0d across %s, expected %0d to %0d", step, after, min_step, max_step));
+
+    // old answer first, then the new one
+    cfg_rd(CFG_ERRORS, e0);
+    u_link.answers[0].keep = 0;
+    u_link.answers[0].due  = 0;
+    u_link.cpl_order  = 0;
+    u_link.hold_reads = 0;
+    u_host.wait_seq(tg);
+    check(!u_host.seq_final[tg].error, $sformatf("host read after %s ended in error", after));
+    drain();
+    cfg_rd(CFG_ERRORS, e1);
+    check(e1[15:0] - e0[15:0] == 1,
+          $sformatf("ERROR_COUNT rose by %0d across the old answer after %s, expected 1", e1[15:0] - e0[15:0],
+                    after));
+  endtask
+
+  task automatic test_tag_sessions();
+    int        tg;
+    bit [7:0]  tag;
+    bit [31:0] st;
+    realtime   t0;
+
+    power_on();
+    configure();
+
+    // link reset
+    note("tag_sessions: lnk_rst_n");
+    hold_one_read(tg, tag);
+    lnk_rst_n = 0;
+    sb.link_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    #1us;
+    @(posedge lnk_rx_clk);
+    lnk_rst_n = 1;
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+    stale_answer_dropped(tg, tag, 1, 1, "lnk_rst_n");
+
+    // core reset
+    note("tag_sessions: rst_n");
+    hold_one_read(tg, tag);
+    rst_n = 0;
+    sb.core_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    #1us;
+    rst_n = 1;
+    sb.core_reset(0);
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+    stale_answer_dropped(tg, tag, 1, 2, "rst_n");
+
+    // link disabled and enabled again
+    note("tag_sessions: LINK_DISABLE");
+    hold_one_read(tg, tag);
+    cfg_wr(CFG_BRIDGE_CTRL, 32'h1);
+    sb.link_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    t0 = $realtime;
+    do begin
+      pcix_cycles(10);
+      status_bits(st);
+    end while (st[0] && $realtime - t0 < 20us);
+    check(!st[0], "link still up with LINK_DISABLE set");
+    cfg_wr(CFG_BRIDGE_CTRL, 32'h0);
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+    stale_answer_dropped(tg, tag, 1, 1, "LINK_DISABLE");
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: resets of the shortest allowed width
+  // ==========================================================================
+  localparam realtime SHORTEST_RESET = 80ns;
+
+  task automatic test_short_resets();
+    int           tg;
+    bit [7:0]     tag;
+    int           htags[$];
+    bit [7:0]     kept_tags[$];
+    int unsigned  rx0;
+    int unsigned  requested;
+
+    power_on();
+    u_link.adv_np_hdr = 2;
+    configure();
+
+    // A held answer must be dropped after the shortest link reset, because
+    // the generation has stepped before the link can come up again.
+    note("short_resets: lnk_rst_n for 80 ns");
+    hold_one_read(tg, tag);
+    @(posedge lnk_rx_clk);
+    #3ns;
+    lnk_rst_n = 0;
+    sb.link_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    #(SHORTEST_RESET);
+    lnk_rst_n = 1;
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+    stale_answer_dropped(tg, tag, 1, 1, "an 80 ns lnk_rst_n");
+
+    // two reads at the device, six queued
+    note("short_resets: pcix_rst_n for 80 ns with host reads queued");
+    u_link.hold_np_credits = 1;
+    u_link.hold_reads      = 1;
+    for (int i = 0; i < 8; i++)
+      htags.push_back(u_host.read_block_nb(bar(32'h5000 + i * 64), 4));
+    `WAIT_FOR(u_link.answers.size() == 2 && u_host.op_q.size() == 0, 50us, "eight host reads split, two at the device")
+    pcix_cycles(50);
+    check(u_link.answers.size() == 2,
+          $sformatf("%0d host reads at the device with two non-posted credits", u_link.answers.size()));
+    foreach (u_link.answers[i]) begin
+      u_link.answers[i].keep = 1;
+      kept_tags.push_back(u_link.answers[i].request.tag);
+    end
+    rx0 = u_link.tlps_received;
+
+    @(posedge pcix_clk);
+    #3ns;
+    pcix_rst_n = 0;
+    u_host.forget_everything();
+    sb.pcix_reset(1);
+    #(SHORTEST_RESET);
+    pcix_rst_n = 1;
+    sb.pcix_reset(0);
+
+    // Reads still queued when the reset ends are requested afterwards, and
+    // their data must not reach the rebooted host.
+    u_link.hold_np_credits = 0;
+    u_link.hold_reads      = 0;
+    #20us;
+    requested = u_link.tlps_received - rx0;
+    note($sformatf("short_resets: %0d of six queued reads requested after the reset", requested));
+    check(requested >= 1 && requested <= 6,
+          $sformatf("%0d queued host reads requested after an 80 ns pcix_rst_n, expected 1 to 6", requested));
+    `WAIT_FOR(u_link.answers.size() == 2 && u_link.cpl_q.size() == 0 && u_link.tx_tlp == null, 50us,
+              "answers to the queued reads")
+
+    // new reads beside the held tags
+    enumerate();
+    cfg_wr(CFG_DOWN_XLAT, {DOWN_XLAT, 24'h0});
+    cfg_wr(CFG_PCIX_CMD, {9'b0, 3'd7, 4'b0000, 16'h0}, 4'b0100);
+    cfg_wr(CFG_CMD_STATUS, 32'h0000_0046, 4'b0011);
+    u_link.hold_reads = 1;
+    htags.delete();
+    htags.push_back(u_host.read_block_nb(bar(32'h6000), 64));
+    htags.push_back(u_host.read_block_nb(bar(32'h6100), 64));
+    `WAIT_FOR(u_link.answers.size() == 4, 50us, "two new host reads next to the kept answers")
+    for (int i = 2; i < 4; i++)
+      foreach (kept_tags[k])
+        check(u_link.answers[i].request.tag != kept_tags[k],
+              $sformatf("new host read took tag %h, still owed from before pcix_rst_n", kept_tags[k]));
+    u_link.release_kept();
+    u_link.hold_reads = 0;
+    foreach (htags[i]) begin
+      u_host.wait_seq(htags[i]);
+      check(!u_host.seq_final[htags[i]].error, "host read after pcix_rst_n ended in error");
+    end
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: LINK_DISABLE cleared while BIST runs
+  // ==========================================================================
+  task automatic test_bist_link_up();
+    byte unsigned d[$];
+    bit [31:0]    st;
+    realtime      t0, t_busy, t_done;
+    bit           up_in_run = 0;
+    int           tg;
+    int unsigned  retries0;
+
+    power_on();
+    configure();
+
+    // link down, BIST started
+    cfg_wr(CFG_BRIDGE_CTRL, 32'h1);
+    u_link.link_lost();
+    sb.link_reset(1);
+    t0 = $realtime;
+    do begin
+      pcix_cycles(10);
+      status_bits(st);
+    end while (st[0] && $realtime - t0 < 20us);
+    check(!st[0], "link still up with LINK_DISABLE set");
+    cfg_wr(CFG_BRIDGE_CTRL, 32'h3);
+    t0 = $realtime;
+    do
+      status_bits(st);
+    while (!st[2] && $realtime - t0 < 3us);
+    check(st[2], $sformatf("BIST did not start (BRIDGE_STATUS %h)", st));
+    t_busy = $realtime;
+
+    // link enabled in the run
+    note("bist_link_up: LINK_DISABLE cleared during the run");
+    cfg_wr(CFG_BRIDGE_CTRL, 32'h0);
+    u_link.wait_link_up();
+    t0 = $realtime;
+    do begin
+      pcix_cycles(10);
+      status_bits(st);
+    end while (!st[0] && $realtime - t0 < 20us);
+    up_in_run = st[0] && st[2];
+    note($sformatf("bist_link_up: BRIDGE_STATUS %h, %0.1f us into the run", st, ($realtime - t_busy) / 1us));
+    check(up_in_run, $sformatf("link not up while BIST runs (BRIDGE_STATUS %h)", st));
+
+    // device traffic into the banks BIST owns
+    retries0 = u_host.retries_taken;
+    sb.banks_in_bist = 1;
+    make_bytes(256, 8'hB1, d);
+    u_link.write_bytes(HOST_DMA + 32'h1000, d);
+    tg = u_link.read_bytes(HOST_DMA + 32'h2000, 64, 1);
+    `WAIT_FOR(u_link.req_q.size() == 0 && u_link.tx_tlp == null, 10us, "device write and read on the link")
+    sb.banks_in_bist = 0;
+    status_bits(st);
+    check(st[2], $sformatf("BIST ended before the device traffic arrived (BRIDGE_STATUS %h)", st));
+
+    // the run goes on to its end
+    do begin
+      pcix_cycles(20);
+      status_bits(st);
+      if ($realtime - t_busy > 200us) begin
+        fail("BIST did not finish");
+        break;
+      end
+    end while (st[2] || !st[3]);
+    t_done = $realtime;
+    note($sformatf("bist_link_up: done after %0.1f us, BRIDGE_STATUS %h, %0d retries taken", (t_done - t_busy) / 1us,
+                   st, u_host.retries_taken - retries0));
+    check(t_done - t_busy > 40us, $sformatf("BIST busy for %0.1f us only", (t_done - t_busy) / 1us));
+    check(st[3] && st[4] && st[27:16] == 0, $sformatf("BIST result %h: pass and an empty fail mask expected", st));
+    check(u_host.retries_taken > retries0, "split completion for the device read was not retried during BIST");
+
+    // read completes after the run
+    u_link.wait_dev_read(tg);
+    check(u_link.dev_read_final[tg].status == CS_SC, "device read issued during BIST failed");
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: split completions of the wrong length
+  // ==========================================================================
+  task automatic check_captured_cpl(bit [31:0] addr, int unsigned dwords, int unsigned count, string what);
+    tlp c;
+    `WAIT_FOR(u_link.captured_cpls.size() > 0, 50us, $sformatf("completion of the %s", what))
+    if (u_link.captured_cpls.size() == 0)
+      return;
+    c = u_link.captured_cpls.pop_front();
+    note($sformatf("split_length: %s gave %s", what, c.describe()));
+    check(c.has_data() && c.status == CS_SC && c.len_dw() == dwords && c.bc == count && c.lower == addr[6:0],
+          $sformatf("%s: %s, expected CplD of %0d DWORDs, byte count %0d, lower address %h", what, c.describe(),
+                    dwords, count, addr[6:0]));
+    for (int i = 0; i < c.dws.size() && i < dwords; i++)
+      check(c.dws[i] == swap32(u_host.mem_dword(addr + i * 4)),
+            $sformatf("%s: DWORD %0d is %h, the host sent %h", what, i, c.dws[i],
+                      swap32(u_host.mem_dword(addr + i * 4))));
+  endtask
+
+  task automatic forget_dev_read(int tg);
+    u_link.dev_reads.delete(tg);
+    u_link.dev_read_done[tg] = 1;
+    sb.dev_reads.delete(tg);
+  endtask
+
+  task automatic test_split_length();
+    bit [31:0] e0, e1, v;
+    bit [31:0] addr;
+    int        tg;
+
+    power_on();
+    configure();
+    cfg_rd(CFG_ERRORS, e0);
+    u_link.capture_cpls = 1;
+
+    // 8 of 16 DWORDs
+    note("split_length: split completion ending before its byte count");
+    addr = HOST_DMA + 32'h1040;
+    u_host.next_sc_phases = 8;
+    tg = u_link.read_bytes(addr, 64);
+    check_captured_cpl(addr, 8, 64, "short split completion");
+    u_host.wait_owed_done();
+    pcix_cycles(20);
+    cfg_rd(CFG_PCIX_STATUS, v);
+    check(v[19] && !v[18] && !v[29],
+          $sformatf("PCI-X Status %h after a second split completion for the same tag, expected bit 19 alone", v));
+    cfg_wr(CFG_PCIX_STATUS, 32'h0008_0000, 4'b0100);
+    forget_dev_read(tg);
+
+    // 20 DWORDs for a 64-byte piece
+    note("split_length: split completion longer than its piece");
+    addr = HOST_DMA + 32'h2000;
+    u_host.next_sc_phases = 20;
+    u_host.next_sc_count  = 80;
+    tg = u_link.read_bytes(addr, 64);
+    check_captured_cpl(addr, 20, 64, "long split completion");
+    u_host.wait_owed_done();
+    forget_dev_read(tg);
+    u_link.capture_cpls = 0;
+
+    // nothing counted or flagged
+    drain();
+    cfg_rd(CFG_ERRORS, e1);
+    check(e1[15:0] == e0[15:0], $sformatf("ERROR_COUNT rose by %0d for split completions of the wrong length",
+                                          e1[15:0] - e0[15:0]));
+    cfg_rd(CFG_PCIX_STATUS, v);
+    check(!v[19] && !v[18] && !v[29], $sformatf("PCI-X Status %h after the long split completion", v));
+
+    // a normal read afterwards
+    tg = u_link.read_bytes(HOST_DMA + 32'h3000, 512);
+    u_link.wait_dev_read(tg);
+    check(u_link.dev_read_final[tg].status == CS_SC, "device read after the wrong lengths failed");
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: host reads while LINK_DISABLE holds the link down
+  // ==========================================================================
+  task automatic test_link_held_read();
+    bit [31:0] st;
+    realtime   t0;
+    int        owed_tg;
+    int        tags[$];
+
+    power_on();
+    configure();
+
+    // a read owed when the link goes down
+    u_link.hold_reads = 1;
+    owed_tg = u_host.read_block_nb(bar(32'h1000), 64);
+    `WAIT_FOR(u_link.answers.size() == 1, 50us, "the owed read at the device")
+    cfg_wr(CFG_BRIDGE_CTRL, 32'h1);
+    u_link.link_lost();
+    sb.link_reset(1);
+    t0 = $realtime;
+    do begin
+      pcix_cycles(10);
+      status_bits(st);
+    end while (st[0] && $realtime - t0 < 20us);
+    check(!st[0], "link still up with LINK_DISABLE set");
+    u_host.wait_seq(owed_tg);
+    check(u_host.seq_final[owed_tg].error && u_host.seq_final[owed_tg].message == SCM_SEQUENCE_LOST,
+          $sformatf("read owed when the link went down ended with message %h, expected 02010000",
+                    u_host.seq_final[owed_tg].message));
+
+    // reads accepted while the link is down
+    note("link_held_read: host reads with the link held down");
+    sb.link_held = 1;
+    tags.push_back(u_host.read_block_nb(bar(32'h2000), 256));
+    tags.push_back(u_host.read_dword_nb(bar(32'h2104), 4'b0110));
+    tags.push_back(u_host.read_block_nb(bar(32'h2400), 2048));
+    foreach (tags[i]) begin
+      u_host.wait_seq(tags[i]);
+      check(u_host.seq_final[tags[i]].error && u_host.seq_final[tags[i]].message == SCM_COMPLETER_ERROR,
+            $sformatf("host read %0d with the link held down ended with message %h, expected 02000000", i,
+                      u_host.seq_final[tags[i]].message));
+    end
+    pcix_cycles(200);
+    sb.link_held = 0;
+
+    // link back
+    cfg_wr(CFG_BRIDGE_CTRL, 32'h0);
+    u_link.hold_reads = 0;
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_host.read_block(bar(32'h2000), 256, owed_tg);
+    check(!u_host.seq_final[owed_tg].error, "host read after the link came back ended in error");
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -2033,17 +2448,22 @@ module gorse_tb;
     note($sformatf("test %s, seed %0d, core period %0.2f ns", test_name, seed, period_ns));
     watchdog = limit_for(test_name);
     case (test_name)
-      "transfers":  test_transfers();
-      "workload":   test_workload();
-      "reset_core": test_reset_core();
-      "reset_pcix": test_reset_pcix();
-      "reset_link": test_reset_link();
-      "bist":       test_bist();
-      "bist_fault": test_bist_fault();
-      "scan_mode":  test_scan_mode();
-      "ordering":   test_ordering();
-      "errors":     test_errors();
-      "random":     test_random();
+      "transfers":      test_transfers();
+      "workload":       test_workload();
+      "reset_core":     test_reset_core();
+      "reset_pcix":     test_reset_pcix();
+      "reset_link":     test_reset_link();
+      "bist":           test_bist();
+      "bist_fault":     test_bist_fault();
+      "scan_mode":      test_scan_mode();
+      "ordering":       test_ordering();
+      "errors":         test_errors();
+      "random":         test_random();
+      "tag_sessions":   test_tag_sessions();
+      "short_resets":   test_short_resets();
+      "bist_link_up":   test_bist_link_up();
+      "split_length":   test_split_length();
+      "link_held_read": test_link_held_read();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -2054,17 +2474,22 @@ module gorse_tb;
   // Simulated time each run may take; about twice what it needs.
   function automatic realtime limit_for(string name);
     case (name)
-      "transfers":  return 1000us;
-      "workload":   return 1300us;
-      "reset_core": return 300us;
-      "reset_pcix": return 600us;
-      "reset_link": return 300us;
-      "bist":       return 400us;
-      "bist_fault": return 400us;
-      "scan_mode":  return 100us;
-      "ordering":   return 2500us;
-      "errors":     return 2000us;
-      default:      return 1000us;
+      "transfers":      return 1000us;
+      "workload":       return 1300us;
+      "reset_core":     return 300us;
+      "reset_pcix":     return 600us;
+      "reset_link":     return 300us;
+      "bist":           return 400us;
+      "bist_fault":     return 400us;
+      "scan_mode":      return 100us;
+      "ordering":       return 2500us;
+      "errors":         return 2000us;
+      "tag_sessions":   return 300us;
+      "short_resets":   return 300us;
+      "bist_link_up":   return 300us;
+      "split_length":   return 200us;
+      "link_held_read": return 200us;
+      default:          return 1000us;
     endcase
   endfunction
 

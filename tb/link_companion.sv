@@ -35,6 +35,7 @@ module link_companion
   int unsigned cpl_gap          = 0;    // byte times between CplDs of one read
   int unsigned cpl_status_next  = 0;    // 1 UR, 2 CA, 3 poisoned, for the next answer
   bit          ignore_link_state = 0;   // send even while the link is down
+  bit          capture_cpls     = 0;    // keep completions for the test instead of checking them
 
   // ==========================================================================
   // Device memory
@@ -111,6 +112,8 @@ module link_companion
   endclass
   answer       answers[$];
   bit [7:0]    bridge_tags_open[$];
+
+  tlp          captured_cpls[$];
 
   int unsigned tlps_sent = 0;
   int unsigned writes_sent = 0;
@@ -613,6 +616,10 @@ module link_companion
 
   function automatic void completion_received(tlp t);
     dev_read r;
+    if (capture_cpls) begin
+      captured_cpls.push_back(t);
+      return;
+    end
     if (!dev_reads.exists(t.tag)) begin
       fail($sformatf("link: bridge sent %s for a tag the device does not wait for", t.describe()));
       return;

@@ -61,6 +61,8 @@ module pcix_host
   bit          perr_on_write     = 0;   // assert PERR# on the next bridge write phase
   int          split_refusal     = 0;   // 1 no claim, 2 Target-Abort, for the next split completion
   int unsigned retry_backoff     = 8;   // clocks before a retried request goes again
+  int unsigned next_sc_phases    = 0;   // data phases of the next split completion, 0 for all owed
+  int unsigned next_sc_count     = 0;   // byte count of the next split completion, 0 for the owed count
 
   // ==========================================================================
   // Memory
@@ -459,6 +461,24 @@ module pcix_host
     for (bit [31:0] a = {start[31:2], 2'b00}; a < stop; a += 4) begin
       t.dws.push_back(mem_dword(a));
       t.cbes.push_back(4'h0);
+    end
+
+    // wrong length on request of the test
+    if (next_sc_phases > 0) begin
+      while (t.dws.size() > next_sc_phases) begin
+        void'(t.dws.pop_back());
+        void'(t.cbes.pop_back());
+      end
+      while (t.dws.size() < next_sc_phases) begin
+        t.dws.push_back(mem_dword({start[31:2], 2'b00} + t.dws.size() * 4));
+        t.cbes.push_back(4'h0);
+      end
+      next_sc_phases = 0;
+    end
+    if (next_sc_count > 0) begin
+      t.attr[7:0] = next_sc_count[7:0];
+      t.attr_cbe  = next_sc_count[11:8];
+      next_sc_count = 0;
     end
     return t;
   endfunction

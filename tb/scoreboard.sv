@@ -61,6 +61,8 @@ package scoreboard_pkg;
     bit          core_gate;      // the bridge has had time to see the core reset
     bit          pcix_down;
     bit          bme_clear_drop; // device writes are dropped while BME is clear
+    bit          link_held;      // host reads meet a link that pcix_if has seen down
+    bit          banks_in_bist;  // device writes land in banks that BIST owns
     bit          long_bursts;    // bridge transactions may run past an ADB
 
     // figures
@@ -197,6 +199,8 @@ package scoreboard_pkg;
       r.bytes         = r.dword ? 4 : t.byte_count();
       r.remaining     = r.bytes;
       r.first         = rm.to_pcie(t.addr);
+      if (link_held)
+        r.loss_message = SCM_COMPLETER_ERROR;
       rm.down_read(t, r.pieces);
       if (host_reads.exists(tg))
         fail($sformatf("host tag %0d reused by the bench while open", tg));
@@ -433,6 +437,17 @@ package scoreboard_pkg;
         make_optional(p, 1);
       if (link_down || core_down || pcix_down || bme_clear_drop)
         p.optional = 1;
+
+      // The write must still reach the host, with whatever its slot holds.
+      if (banks_in_bist) begin
+        p.unchecked = 1;
+        for (int i = 0; i < p.dw_count; i++) begin
+          bit [3:0] be = p.be_of(i);
+          for (int b = 0; b < 4; b++)
+            if (be[b])
+              rm.host_unsure[p.addr + i * 4 + b] = 1;
+        end
+      end
       up_q.push_back(p);
       rm.apply_host_image(p);
     endfunction
