@@ -77,7 +77,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Power | measured on the sustained workload | 179.3 mW at typical on the sustained workload (136.3 mW in the pads) | recorded | r27, 0fc9280 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r27, 0fc9280 |
 | Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r27, 0fc9280 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output); 98.0% of lines, 96.6% of branches | met | r27, 0fc9280; proof at 0252929 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output); 98.0% of lines, 96.6% of branches by the bench's own runs; with the seven extra runs (BIST fault, scan mode and five directed cases) 98.4% and 97.4%, and the same mutant figures | met | r27, 0fc9280; proof at 0252929; extra runs at 9645c12 |
 | Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r27, 0fc9280 |
 
 ## Status
@@ -135,11 +135,20 @@ a higher metal joins, marks three gate pairs in r27's GDS at cumulative ratios o
 200 (one flip-flop input in `u_order_down`, and gates inside banks hsc2 and drc0 whose nets were not
 traced); r26's GDS had two (201.0 and 200.5) and r19's one (202.1). Sign-off and the kit's own deck pass
 them (runs/r27_release.rst, section 4). The cell count is 31% over the plan of about
-32,000. Possible defects found by reading the interface documents and not yet tested or changed in the
-RTL: tag generation can repeat across reset sequences, a short `pcix_rst_n` or `lnk_rst_n` pulse can let
-an old read through, clearing `LINK_DISABLE` during BIST corrupts the device's posted writes, a host split
-completion of the wrong length is not detected, and a read while the link is held down reports the wrong
-message index.
+32,000.
+
+Five possible defects found by reading the interface documents each have a directed bench run since
+commit 9645c12 (`tag_sessions`, `short_resets`, `bist_link_up`, `split_length`, `link_held_read`, run as
+extra bench runs by the mutants and coverage checks). Each passes on the RTL and fails once its check is
+broken or its fault forced. None is an RTL defect: the tag generation steps across each reset the
+interface specification lists, an 80 ns reset drops the held answer, and a device write during BIST, a
+split completion of the wrong length and the message index while the link is held down behave as
+section 9.3, 3.7 and 3.5 of the interface specification state. Three of those outcomes are silent by
+design: a device write that arrives during BIST reaches the host with whatever its slot holds, data of a
+read from before `pcix_rst_n` can reach a new host read that holds the same record entry, and a host
+split completion of the wrong length is forwarded unchecked. Two cases that the documents left open are
+now stated (a link loss followed by `pcix_rst_n`, interface 5.6; a link lost while starting, interface
+3.5) from the RTL as read, with no run of their own.
 
 ## Use
 
@@ -149,7 +158,7 @@ sign-off command `signoff`, which the project needs for every check that it sign
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (14 minutes on a clean clone of commit a8a0ea7 and 16 on be6a77a with the machine otherwise idle, 25 minutes on 0c8e698 beside a running sign-off) |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (14 minutes on a clean clone of commit a8a0ea7 and 16 on be6a77a with the machine otherwise idle, 25 minutes on 0c8e698 beside a running sign-off, 19 minutes on 9645c12 at low priority beside a running flow) |
 | `make bench`, `make mutants`, `make coverage` | the testbench runs, the mutants and coverage through `signoff` |
 | `make formal` | the proof (SymbiYosys, k-induction) that the BIST collar's fail flag needs no reset, with its control and its bad input |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
