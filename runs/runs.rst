@@ -142,6 +142,12 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | sign-off's slack  | window) |          |        |          |     | closed; rest of      |
 |     |                           |          | group read        |         |          |        |          |     | sign-off not read    |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r32 | `r32_release`_            | 244a822  | GDS, whole        | +0.354  | 0        | +0.083 | 0        | 0   | release 1.1, SIGNOFF |
+|     |                           |          | sign-off and      |         |          |        |          |     | OPEN on pad load and |
+|     |                           |          | hand-off, from an |         |          |        |          |     | the top-layer        |
+|     |                           |          | empty build       |         |          |        |          |     | ``tool:`` item       |
+|     |                           |          | folder            |         |          |        |          |     |                      |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -160,3 +166,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r28_skew_stage: r28_skew_stage.rst
 .. _r30_skew_rule: r30_skew_rule.rst
 .. _r31_tx_clock_delay: r31_tx_clock_delay.rst
+.. _r32_release: r32_release.rst

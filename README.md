@@ -7,128 +7,105 @@ block of standard cells and twelve 512 x 64 SRAMs inside a 100-pad ring, with it
 117.5 MHz. The RTL is frozen at commit b8f5c14, with one later change from a report (per-collar BIST
 stages, commit 5d028d4).
 
-**The design is not signed off.** The layout of record is run r27 (runs/r27_release.rst): `make signoff
-FLOW_THREADS=14 THREADS=14` from an empty build folder of a clean clone of commit 0fc9280, with no stop
-and no hand step, then `make handoff` and `make handoff-sims`. Its verdict line is **SIGNOFF OPEN**: 26
-checks pass, and three are open only on items of the pending list, each with its reason: the link
-transmit window (-0.084 ns at slow on 6 pads), the bidirectional pads' load (a limit of the kit's
-characterization) and the command's top-layer count (a `tool:` row). `runs/signoff.csv` is r27's
-record. The own clock check fails on skew in r27 (see Status).
+**The design is not signed off.** The layout of record is release 1.1, run r32 (runs/r32_release.rst):
+`make signoff FLOW_THREADS=14 THREADS=14` from an empty build folder of a clean clone of commit 244a822,
+with no stop and no hand step, then `make handoff` and `make handoff-sims`. It holds the skew stage with
+its setup rule and the delay on the forwarded link clock. Its verdict line is **SIGNOFF OPEN**: 27
+checks pass, and two are open only on items of the pending list, each with its reason: the bidirectional
+pads' load (a limit of the kit's characterization) and the command's top-layer count (a `tool:` row).
+`runs/signoff.csv` is r32's record. The own netlist simulations pass; the own layout checks of r32 had not been read when this was written.
 
-Since the release, the flow has a skew stage (`flow/skew.tcl`) between the second sizing stage and the
-final one, which keeps an edit only while the worst setup slack stays at the sizing stage's 0.35 ns fill
-margin. Runs r28 to r30 restart from r27's sized database with it (not from an empty build folder). In
-r30 (runs/r30_skew_rule.rst), at commits 6832b2d and c676b47, every own check passes (`core_clk` skew
-0.431 ns and `lnk_rx_clk` 0.382 ns at slow), the core's worst setup path keeps +0.360 ns, the netlist
-simulations pass at both corners, and the sign-off command's open items are the same three. A whole run
-with the skew stage from an empty build folder has not been made, so r30 is not a release.
-In r31 the skew stage also delays the forwarded link clock by one delay cell, and sign-off's slack group
-passes at every corner, the transmit window included (+0.155 ns at slow); its other groups were not read.
+![Routed layout of run r32](runs/route_r32.png)
 
-![Routed layout of run r27](runs/route_r27.png)
+## Release 1.1
 
-## Release 1.0
-
-Release 1.0 is the layout of run r27: the sources of commit 0fc9280, whose `make signoff` and `make
+Release 1.1 is the layout of run r32: the sources of commit 244a822, whose `make signoff` and `make
 handoff` rebuild it from an empty build folder, with the run's record, figures and documents in the
-commits that follow it (tag `v1.0`). Its sign-off verdict is **SIGNOFF OPEN, not signed off**: every check
-of the command passes but the transmit window, the bidirectional pads' load and the top-layer `tool:`
-item; of the own checks the clock skew fails, and of the netlist simulations the timed BIST run at slow,
-as listed under Status. That BIST run passes on the release's netlist and SDF since the timed
-simulations check a register's data only while its reset is released (commit c676b47, runs/r30_skew_rule.rst,
-section 5). The release hands over, from `build/handoff/`: the GDS with seal ring and fill, the LEF abstract,
-a Liberty model per corner, the netlist with and without supply pins, SPEF per corner (without fill),
-SDC per mode and SDF per corner (`make handoff`: HANDOFF PASS, 16 views, LEF and three Liberty models
-loaded back); the netlist simulations (`make handoff-sims`: scan with SDF at slow and fast pass, BIST
-with SDF at fast pass and at slow fail); the pad list (`doc/pads.rst`) and the integration notes
-(`doc/integration.rst`). No view is missing. The generated views are not committed.
+commits that follow it. Its sign-off verdict is **SIGNOFF OPEN, not signed off**: every check of the
+command passes but the bidirectional pads' load and the top-layer `tool:` item. Of the own checks, the netlist simulations pass, and the layout checks of r32 had not been read when this was written. The release hands
+over, from `build/handoff/`: the GDS with seal ring and fill, the LEF abstract, a Liberty model per
+corner, the netlist with and without supply pins, SPEF per corner (without fill), SDC per mode and SDF
+per corner (`make handoff`: HANDOFF PASS, 16 views, LEF and three Liberty models loaded back); the netlist simulations (`make handoff-sims`: scan shift and capture and BIST with SDF at slow and fast pass with no timing-check message, and a stuck bit forced into bank hsc2 at slow is reported for that bank alone); the pad list (`doc/pads.rst`) and the
+integration notes (`doc/integration.rst`). No view is missing. The generated views are not committed.
+
+Release 1.0 was the layout of run r27 (commit 0fc9280, runs/r27_release.rst), open also on the link
+transmit window and the own clock check.
 
 ## Targets
 
 The table gives each target of the requirements with the figure measured on the final layout of run
-r27 (flow and sign-off from an empty build folder at commit 0fc9280, runs/r27_release.rst) unless
+r32 (flow and sign-off from an empty build folder at commit 244a822, runs/r32_release.rst) unless
 another run is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
 specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C unless marked.
 
 | Target | Specification | Measured | Status | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.360 ns on the FIFO word path from `u_fifo_c2p_rd` to `u_pcix_if.ad_out[15]` under its 8 ns bound | met | r27, 0fc9280 |
-| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.116 ns at fast, on a scan-data input in `u_seq_table` | met | r27, 0fc9280 |
-| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.148 ns (`pcix_cbe_n[3]`), `pcix_par` held by the delay cells of `flow/port_hold.tcl` | met | r27, 0fc9280 |
+| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.354 ns from `u_seq_table` grant to `u_tlp_tx.header_word[9]`; shift +0.400 ns on the FIFO word path under its 8 ns bound | met | r32, 244a822 |
+| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.083 ns at fast, on bank hsc0's `A_DIN[59]` | met | r32, 244a822 |
+| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.155 ns (`pcix_cbe_n[3]`), seven outputs held by the delay cells of `flow/port_hold.tcl` | met | r32, 244a822 |
 | Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.622 to 2.897 ns at slow (own check) | met | r27, 0fc9280 |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.155 ns and hold +0.382 ns at slow, +0.196 and +0.562 ns at typical, +0.259 and +0.704 ns at fast (sign-off's slack group; r27 had -0.084 ns at slow) | met, restart from r27's sized database, whole sign-off not yet read | r31, 3b98c02 |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.138 ns and hold +0.406 ns at slow, +0.177 and +0.575 ns at typical, +0.245 and +0.711 ns at fast (r27 had -0.084 ns at slow) | met | r32, 244a822 |
 | Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.568 to 3.103 ns at slow, skew 0.535 ns at slow, 0.333 ns at typical, 0.206 ns at fast; `lnk_rx_clk` skew 0.549 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.30 ns, banks early by design | open (skew) in the release | r27, 0fc9280 |
 | Clock trees, with the skew stage | as above | `core_clk` 2.674 to 3.105 ns at slow, skew 0.431 ns (0.273 typical, 0.177 fast); `lnk_rx_clk` 0.382 ns at slow (0.364, 0.476); bank offset 0.408 ns; port groups unchanged (own check, sign-off's extraction); r29 had 0.469 and 0.382 ns | met, restart from r27's sized database | r30, 6832b2d |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF against their 10 pF tables | open | r27, 0fc9280 |
-| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.360 ns, shift hold +0.116 ns | met | r27, 0fc9280 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r32, 244a822 |
+| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.400 ns, shift hold +0.083 ns | met | r32, 244a822 |
 | Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,202 cells; zero-delay shift of 5,059 bits passes; SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message | met | r27, 0fc9280 |
 | Memory BIST | March C- over twelve banks from the configuration register | with SDF at fast 43.9 us and at slow 43.8 us, no timing-check message, and a forced fault at slow reported for its bank alone (r30); with the kit's data checks as stated, r27's slow run had four setup messages at link registers that their reset held at the flagged edges (r30 record, section 5) | met on r30; r27 passes with the reset condition | r30, c676b47 |
 | Starting core utilization | 52% | 52.2% at the floorplan, 63.3% final | met | r27, 0fc9280 |
-| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r27, 0fc9280 |
+| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r32, 244a822 |
 | Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,247 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r27, 0fc9280 |
-| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.50%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r27, 0fc9280 |
+| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.50%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r32, 244a822 |
 | Current density | under 70% of the technology LEF's limit | 33.6% of the LEF limit at worst (Metal1) | met | r27, 0fc9280 |
 | Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r27, 0fc9280 |
 | Decaps | one in every row gap that holds one | 24,380 of 24,380 row gaps wide enough hold one | met | r27, 0fc9280 |
 | Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.360 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r27, 0fc9280 |
 | Fill, with the skew stage | as above | the stage's setup rule keeps the worst path at +0.360 ns (core internal +0.392 ns, `u_tlp_tx.header_word[9]` +0.402 ns), where r29 had +0.233 ns | met by margin | r30, 6832b2d |
-| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); 1,484 recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r27, 0fc9280 |
-| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r27, 0fc9280 |
-| Power | measured on the sustained workload | 179.3 mW at typical on the sustained workload (136.3 mW in the pads) | recorded | r27, 0fc9280 |
-| Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r27, 0fc9280 |
+| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r32, 244a822 |
+| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r32, 244a822 |
+| Power | measured on the sustained workload | 179.2 mW at typical on the sustained workload | recorded | r32, 244a822 |
+| Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r32, 244a822 |
 | Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r27, 0fc9280 |
 | Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output); 98.0% of lines, 96.6% of branches by the bench's own runs; with the seven extra runs (BIST fault, scan mode and five directed cases) 98.4% and 97.4%, and the same mutant figures | met | r27, 0fc9280; proof at 0252929; extra runs at 9645c12 |
-| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r27, 0fc9280 |
+| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r32, 244a822 |
 
 ## Status
 
 Closed: the RTL with its bench, reference model, protocol models, mutants and coverage; constraints
 for the func, shift and bist modes; the flow from synthesis through scan, the placed clock trunk with
 clock gates at their registers, global and detailed routing, the routed-database ECO with delay cells at
-the pad inputs of outputs that hold repair leaves, two sizing stages on corner-scaled extractions,
-antenna repair, decaps, seal ring and fill to a GDS on the frozen outline; the hand-off views (`make
-handoff`, 16 views, LEF and three Liberty models loaded back) with the timed scan and BIST simulations of
-the final netlist, and the generated pad list. In r27, from an empty build folder with no stop and no
-hand step, every sign-off check passes but the items listed below.
+the pad inputs of outputs that hold repair leaves, two sizing stages on corner-scaled extractions, the
+skew stage with its setup rule and the delay on the forwarded link clock, antenna repair, decaps, seal
+ring and fill to a GDS on the frozen outline; the hand-off views (`make handoff`, 16 views, LEF and three
+Liberty models loaded back) with the timed scan and BIST simulations of the final netlist, and the
+generated pad list. In r32, from an empty build folder with no stop and no hand step, every sign-off
+check passes but the two items listed below.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The link transmit window in the release, -0.084 ns at slow on 6 pads: the data pads rise 0.67 ns
-  later than the clock pad falls at slow, so matched paths left the data at the late end of the window.
-  In r31 the skew stage puts one delay cell ahead of the clock's pad driver, and sign-off's slack group
-  passes at every corner (+0.155 ns setup, +0.382 ns hold at slow), so its pending row is gone; r31's
-  whole sign-off and own checks were not read (runs/r31_tx_clock_delay.rst).
-- The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization).
-- The own clock check on the release: `core_clk` register skew 0.535 ns at slow in r27 against the
-  specification's 0.5 ns (0.333 ns at typical), and the link domain's 0.549 ns at slow. Runs r19
-  (0.834 ns), r23 (gates at their registers, 0.717 ns), r24 (0.766 ns) and r26 (gates split by the side
-  of Row M, 0.521 ns) tried it in the tree itself. The skew stage trims the tails on the routed database:
-  r28 gave 0.431 and 0.543 ns, r29 0.469 and 0.382 ns with the core's worst setup path at +0.233 ns, and
-  r30, with the stage's setup rule, 0.431 and 0.382 ns with +0.360 ns. All three restart from r27's sized
-  database, so the check passes on r30's layout but not yet on a layout built whole from an empty folder.
+- The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization);
+  extrapolated from the tables, the pads' output arc gains about 0.04 ns of delay at 10.39 pF.
+- The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on every whole run from r17 to r32, the last after
+  the command's closing notes were revised again); `scripts/check_top_layer.py` stands in for it and
+  passes.
 - Two surviving mutants of the draw (both bars met): `make formal` proves by k-induction that the
   `sram_bank` one (fail flag never reset) changes no output of a BIST engine and its collar; the
   `pcix_initiator` one differs only when a target signals Disconnect in clock 2 of a write, before
   IRDY#, which the interface specification does not allow, so no bench test sees it.
-- The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on r17's, r19's, r24's, r26's, r27's, r28's,
-  r29's and r30's layouts);
-  `scripts/check_top_layer.py` stands in for it and passes.
+- The own layout checks on r32's layout (utilization, clock arrival and skew against the specification's
+  0.5 ns, spares, decaps, current density, top layer) had not been read when this was written; r30, a
+  restart from r27's sized database with the same skew stage, passed every one.
+Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
 
-Closed since the release, with r30 (runs/r30_skew_rule.rst):
-
-- The BIST simulation of the final netlist timed out at 900 s on r28's and r29's netlists because of its
-  run time, not a hang: r29's finished in 679 s when run again. The bound is now 2,400 s, and r30's
-  passes in 567 s.
-- The timed BIST simulation at slow failed in r24, r26 and r27 on setup messages at link-domain
-  registers when the bench's write of `LINK_DISABLE` asserts the link domain's reset. Each flagged
-  register was held by its own reset at the flagged edge, and the kit's cell model checks D whatever the
-  reset. The timed simulations now check a register's data only while its asynchronous reset and set are
-  released, and keep the recovery and removal checks. With that, r27's slow run and all of r30's timed
-  runs pass.
-- The scan run's bad input did not fail on timing checks on r27's or r30's views (its late register
-  flagged nothing, and only flush bits differed); it now also gives that register a scan-data setup of
-  the whole shift cycle.
+- The link transmit window: -0.084 ns at slow in r27. The data pads rose 0.67 ns later than the clock
+  pad fell, so matched paths left the data at the late end of the window; one delay cell ahead of the
+  clock's pad driver centres it (runs/r31_tx_clock_delay.rst), and r32 reads +0.138 ns setup and
+  +0.406 ns hold at slow.
+- The timed BIST simulation at slow, which failed in r24, r26 and r27 on setup messages at link-domain
+  registers that their own reset held at the flagged edges (the kit's cell model checks D whatever the
+  reset). The timed simulations check a register's data only while its asynchronous reset and set are
+  released, and keep the recovery and removal checks (runs/r30_skew_rule.rst, section 5). The bound of
+  the BIST simulation is 2,400 s, after r28's and r29's runs timed out at 900 s on run time alone.
 
 Also known and not closed: a stricter copy of the kit's antenna deck, which counts out drivers that only
 a higher metal joins, marks three gate pairs in r27's GDS at cumulative ratios of 201.0 to 202.5 against
