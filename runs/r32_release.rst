@@ -182,8 +182,37 @@ The own netlist simulations ran beside the command (``build/own_sims.log``)::
     BIST PASS finished after 41.8 us, BRIDGE_STATUS 0000001a
     XCHECK PASS 352 samples, every control output known
 
-The layout checks (utilization, clock arrival and skew, spares, decaps, current density, top layer) run
-after the command; they started at 17:45 and had not been read when this record was committed.
+The layout checks ran after the command (17:45 to 17:47), on sign-off's extraction, and all pass, so
+``make signoff`` returned 0::
+
+    PASS  utilization: start 0.522, final 0.633
+    PASS  clocks: skew, insertion delay, bank offset and port groups within budget at slow_1p08V_125C,
+          typ_1p20V_25C, fast_1p32V_m40C
+    PASS  spares: 134 groups, every instance within 138.8 um of one
+    PASS  decaps: 24365 of 24365 row gaps wide enough for a decap hold one
+    PASS  current_density: 1339208 resistors of VDD, VSS, worst 33.3% of the LEF limit on Metal1, within 70%
+    PASS  top_layer: 63200 routed signal nets of 63202, wired on Metal1 to Metal5 only
+
++-----------------------------------------------+----------------------+----------------------+
+| Own clock check                               | r27                  | r32                  |
++===============================================+======================+======================+
+| ``core_clk`` registers at slow, arrival and   | 2.568 to 3.103,      | 2.645 to 3.078,      |
+| skew                                          | 0.535 ns             | 0.432 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| ``core_clk`` skew at typical / fast           | 0.333 / 0.206 ns     | 0.274 / 0.190 ns     |
++-----------------------------------------------+----------------------+----------------------+
+| ``lnk_rx_clk`` skew at slow / typical / fast  | 0.549 ns at slow     | 0.383 / 0.384 /      |
+|                                               |                      | 0.490 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| ``pcix_clk`` skew at slow (budget 1.0)        | 0.859 ns             | 0.865 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| Bank offset at slow                           | 0.302 ns             | 0.390 ns             |
++-----------------------------------------------+----------------------+----------------------+
+| Port groups at slow: link receive / PCI-X bus | 0.275 / 0.243 ns     | 0.280 / 0.241 ns     |
++-----------------------------------------------+----------------------+----------------------+
+
+The link domain's skew at fast, 0.490 ns, is the figure closest to its 0.5 ns budget. ``make
+layout-cases`` and ``make handoff-cases`` (the checks' bad inputs) were not run on r32's database.
 
 5 Release
 =========

@@ -13,7 +13,7 @@ with no stop and no hand step, then `make handoff` and `make handoff-sims`. It h
 its setup rule and the delay on the forwarded link clock. Its verdict line is **SIGNOFF OPEN**: 27
 checks pass, and two are open only on items of the pending list, each with its reason: the bidirectional
 pads' load (a limit of the kit's characterization) and the command's top-layer count (a `tool:` row).
-`runs/signoff.csv` is r32's record. The own netlist simulations pass; the own layout checks of r32 had not been read when this was written.
+`runs/signoff.csv` is r32's record. Every own check passes (the netlist simulations and the layout checks, `core_clk` skew 0.432 ns and `lnk_rx_clk` 0.383 ns at slow).
 
 ![Routed layout of run r32](runs/route_r32.png)
 
@@ -22,7 +22,7 @@ pads' load (a limit of the kit's characterization) and the command's top-layer c
 Release 1.1 is the layout of run r32: the sources of commit 244a822, whose `make signoff` and `make
 handoff` rebuild it from an empty build folder, with the run's record, figures and documents in the
 commits that follow it. Its sign-off verdict is **SIGNOFF OPEN, not signed off**: every check of the
-command passes but the bidirectional pads' load and the top-layer `tool:` item. Of the own checks, the netlist simulations pass, and the layout checks of r32 had not been read when this was written. The release hands
+command passes but the bidirectional pads' load and the top-layer `tool:` item. Every own check passes. The release hands
 over, from `build/handoff/`: the GDS with seal ring and fill, the LEF abstract, a Liberty model per
 corner, the netlist with and without supply pins, SPEF per corner (without fill), SDC per mode and SDF
 per corner (`make handoff`: HANDOFF PASS, 16 views, LEF and three Liberty models loaded back); the netlist simulations (`make handoff-sims`: scan shift and capture and BIST with SDF at slow and fast pass with no timing-check message, and a stuck bit forced into bank hsc2 at slow is reported for that bank alone); the pad list (`doc/pads.rst`) and the
@@ -43,28 +43,26 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.354 ns from `u_seq_table` grant to `u_tlp_tx.header_word[9]`; shift +0.400 ns on the FIFO word path under its 8 ns bound | met | r32, 244a822 |
 | Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.083 ns at fast, on bank hsc0's `A_DIN[59]` | met | r32, 244a822 |
 | PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.155 ns (`pcix_cbe_n[3]`), seven outputs held by the delay cells of `flow/port_hold.tcl` | met | r32, 244a822 |
-| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.622 to 2.897 ns at slow (own check) | met | r27, 0fc9280 |
+| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.657 to 2.937 ns at slow (own check) | met | r32, 244a822 |
 | Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.138 ns and hold +0.406 ns at slow, +0.177 and +0.575 ns at typical, +0.245 and +0.711 ns at fast (r27 had -0.084 ns at slow) | met | r32, 244a822 |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 121.97 ps at typical (none over 150 ps); `core_clk` register arrival 2.568 to 3.103 ns at slow, skew 0.535 ns at slow, 0.333 ns at typical, 0.206 ns at fast; `lnk_rx_clk` skew 0.549 ns at slow (own check); port groups within 0.33 ns at every corner; bank offset 0.14 to 0.30 ns, banks early by design | open (skew) in the release | r27, 0fc9280 |
-| Clock trees, with the skew stage | as above | `core_clk` 2.674 to 3.105 ns at slow, skew 0.431 ns (0.273 typical, 0.177 fast); `lnk_rx_clk` 0.382 ns at slow (0.364, 0.476); bank offset 0.408 ns; port groups unchanged (own check, sign-off's extraction); r29 had 0.469 and 0.382 ns | met, restart from r27's sized database | r30, 6832b2d |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 115.29 ps at typical (none over 150 ps); `core_clk` register arrival 2.645 to 3.078 ns at slow, skew 0.432 ns at slow, 0.274 ns at typical, 0.190 ns at fast; `lnk_rx_clk` skew 0.383, 0.384 and 0.490 ns; port groups within 0.32 ns at every corner; bank offset 0.15 to 0.39 ns, banks early by design (own check, sign-off's extraction) | met | r32, 244a822 |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r32, 244a822 |
 | Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.400 ns, shift hold +0.083 ns | met | r32, 244a822 |
-| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,202 cells; zero-delay shift of 5,059 bits passes; SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message | met | r27, 0fc9280 |
-| Memory BIST | March C- over twelve banks from the configuration register | with SDF at fast 43.9 us and at slow 43.8 us, no timing-check message, and a forced fault at slow reported for its bank alone (r30); with the kit's data checks as stated, r27's slow run had four setup messages at link registers that their reset held at the flagged edges (r30 record, section 5) | met on r30; r27 passes with the reset condition | r30, c676b47 |
-| Starting core utilization | 52% | 52.2% at the floorplan, 63.3% final | met | r27, 0fc9280 |
+| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,202 cells; zero-delay shift of 5,059 bits passes; SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message | met | r32, 244a822 |
+| Memory BIST | March C- over twelve banks from the configuration register | with SDF at fast 43.9 us and at slow 43.8 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r32, 244a822 |
+| Starting core utilization | 52% | 52.2% at the floorplan, 63.3% final | met | r32, 244a822 |
 | Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r32, 244a822 |
-| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,247 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r27, 0fc9280 |
+| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,200 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r32, 244a822 |
 | Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.50%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r32, 244a822 |
-| Current density | under 70% of the technology LEF's limit | 33.6% of the LEF limit at worst (Metal1) | met | r27, 0fc9280 |
-| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r27, 0fc9280 |
-| Decaps | one in every row gap that holds one | 24,380 of 24,380 row gaps wide enough hold one | met | r27, 0fc9280 |
-| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage holds a 0.35 ns setup margin for it, and the worst FIFO word path keeps +0.360 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r27, 0fc9280 |
-| Fill, with the skew stage | as above | the stage's setup rule keeps the worst path at +0.360 ns (core internal +0.392 ns, `u_tlp_tx.header_word[9]` +0.402 ns), where r29 had +0.233 ns | met by margin | r30, 6832b2d |
+| Current density | under 70% of the technology LEF's limit | 33.3% of the LEF limit at worst (Metal1) | met | r32, 244a822 |
+| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r32, 244a822 |
+| Decaps | one in every row gap that holds one | 24,365 of 24,365 row gaps wide enough hold one | met | r32, 244a822 |
+| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule hold a 0.35 ns setup margin for it, and the worst path keeps +0.354 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r32, 244a822 |
 | DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r32, 244a822 |
 | LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r32, 244a822 |
 | Power | measured on the sustained workload | 179.2 mW at typical on the sustained workload | recorded | r32, 244a822 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r32, 244a822 |
-| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r27, 0fc9280 |
+| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r32, 244a822 |
 | Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output); 98.0% of lines, 96.6% of branches by the bench's own runs; with the seven extra runs (BIST fault, scan mode and five directed cases) 98.4% and 97.4%, and the same mutant figures | met | r27, 0fc9280; proof at 0252929; extra runs at 9645c12 |
 | Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r32, 244a822 |
 
@@ -92,9 +90,6 @@ Open, each in `signoff/pending` with its figure and cause:
   `sram_bank` one (fail flag never reset) changes no output of a BIST engine and its collar; the
   `pcix_initiator` one differs only when a target signals Disconnect in clock 2 of a write, before
   IRDY#, which the interface specification does not allow, so no bench test sees it.
-- The own layout checks on r32's layout (utilization, clock arrival and skew against the specification's
-  0.5 ns, spares, decaps, current density, top layer) had not been read when this was written; r30, a
-  restart from r27's sized database with the same skew stage, passed every one.
 Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
 
 - The link transmit window: -0.084 ns at slow in r27. The data pads rose 0.67 ns later than the clock
@@ -106,6 +101,9 @@ Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
   reset). The timed simulations check a register's data only while its asynchronous reset and set are
   released, and keep the recovery and removal checks (runs/r30_skew_rule.rst, section 5). The bound of
   the BIST simulation is 2,400 s, after r28's and r29's runs timed out at 900 s on run time alone.
+- The own clock check: `core_clk` register skew 0.535 ns and `lnk_rx_clk` 0.549 ns at slow in r27
+  against the specification's 0.5 ns. The skew stage trims the tails on the routed database under its
+  setup rule, and r32 reads 0.432 and 0.383 ns at slow (0.490 ns for the link domain at fast).
 
 Also known and not closed: a stricter copy of the kit's antenna deck, which counts out drivers that only
 a higher metal joins, marks three gate pairs in r27's GDS at cumulative ratios of 201.0 to 202.5 against
