@@ -63,7 +63,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Power | measured on the sustained workload | 179.2 mW at typical on the sustained workload | recorded | r32, 244a822 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32) | 50,419 synthesized cells with ABC's buffers, 42,082 logic cells and flops at `OUTSTANDING` 16; sign-off's size limit of 1.5 times the plan is met | over the plan | r32, 244a822 |
 | Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r32, 244a822 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output); 98.0% of lines, 96.6% of branches by the bench's own runs; with the seven extra runs (BIST fault, scan mode and five directed cases) 98.4% and 97.4%, and the same mutant figures | met | r27, 0fc9280; proof at 0252929; extra runs at 9645c12 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output); 98.0% of lines, 96.6% of branches by the bench's own runs; with the seven extra runs (BIST fault, scan mode and five directed cases) 98.4% and 97.4%, and the same mutant figures | met | r32, 244a822; proof at 0252929; extra runs at 9645c12 |
 | Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r32, 244a822 |
 
 ## Status
@@ -106,11 +106,13 @@ Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
   setup rule, and r32 reads 0.432 and 0.383 ns at slow (0.490 ns for the link domain at fast).
 
 Also known and not closed: a stricter copy of the kit's antenna deck, which counts out drivers that only
-a higher metal joins, marks three gate pairs in r27's GDS at cumulative ratios of 201.0 to 202.5 against
-200 (one flip-flop input in `u_order_down`, and gates inside banks hsc2 and drc0 whose nets were not
-traced); r26's GDS had two (201.0 and 200.5) and r19's one (202.1). Sign-off and the kit's own deck pass
-them (runs/r27_release.rst, section 4). The cell count is 31% over the plan of about
-32,000.
+a higher metal joins, marks four gate pairs in r32's GDS at cumulative ratios of 200.4 to 201.1 against
+200 (one flip-flop input in `u_order_down`, one gate inside bank drc0, and two pairs whose nets were not
+traced); r27's GDS had three (up to 202.5). Sign-off and the kit's own deck pass them
+(runs/r32_release.rst, section 3). The cell count is 31% over the plan of about 32,000. The flow is not
+exact from run to run at 14 threads (detailed placement's orientation of a few flip-flops differs), and
+its time varies with the number of antenna rounds, each of which routes again and checks the whole
+design (about 25 minutes each in r32's first sizing stage).
 
 Five possible defects found by reading the interface documents each have a directed bench run since
 commit 9645c12 (`tag_sessions`, `short_resets`, `bist_link_up`, `split_length`, `link_held_read`, run as
@@ -145,8 +147,9 @@ sign-off command `signoff`, which the project needs for every check that it sign
 | `make cell-count` | cells by unit and kind of the placed database |
 | `make model` | the two protocol models (outside CI) |
 
-A whole `make signoff` from an empty build folder took 5 hours 50 minutes at `FLOW_THREADS=14
-THREADS=14` in r27: the flow 4 hours 1 minute (detailed route 72 minutes, the ECO 88), the sign-off
+A whole `make signoff` from an empty build folder took 7 hours 33 minutes at `FLOW_THREADS=14
+THREADS=14` in r32 (the flow 6 hours 16 minutes, with the ECO at 110 minutes and the first sizing stage
+at 99, then sign-off 76 and the layout checks 2), and 5 hours 50 minutes in r27: the flow 4 hours 1 minute (detailed route 72 minutes, the ECO 88), the sign-off
 command about 76 minutes, most of it in DRC, and the own checks 34 more, which now run beside the command
 (about 45 minutes in r29, most of it the BIST model's compile). The skew stage, added since, took 28
 minutes at 8 threads in r28, 34 at 4 threads in r29 and 25 at 8 threads in r30. The hand-off views take
