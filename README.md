@@ -83,13 +83,14 @@ Open, each in `signoff/pending` with its figure and cause:
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization);
   extrapolated from the tables, the pads' output arc gains about 0.04 ns of delay at 10.39 pF.
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on every whole run from r17 to r32, the last after
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r32, last in r32 after
   the command's closing notes were revised again); `scripts/check_top_layer.py` stands in for it and
   passes.
 - Two surviving mutants of the draw (both bars met): `make formal` proves by k-induction that the
   `sram_bank` one (fail flag never reset) changes no output of a BIST engine and its collar; the
   `pcix_initiator` one differs only when a target signals Disconnect in clock 2 of a write, before
   IRDY#, which the interface specification does not allow, so no bench test sees it.
+
 Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
 
 - The link transmit window: -0.084 ns at slow in r27. The data pads rose 0.67 ns later than the clock
