@@ -6,7 +6,7 @@
 SIGNOFF_CONFIG := signoff/gorse_pxb.toml
 SIGNOFF_OUT    := build/signoff
 THREADS        ?= 8
-SYNTH_NETLIST   = build/flow/orfs/results/ihp-sg13g2/gorse_pxb/base/1_2_yosys.v
+SYNTH_NETLIST   = $(SYNTH_V)
 
 .PHONY: all model bench mutants coverage formal place early check-floorplan xcheck layout signoff own-checks own-sims handoff ci clean
 
@@ -49,7 +49,7 @@ formal:
 	exit $$status
 
 # Four-state reset check of the synthesized netlist
-xcheck: flow-synth
+xcheck: $(SYNTH_NETLIST)
 	scripts/xcheck.sh $(SYNTH_NETLIST)
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,6 @@ FLOW_SCAN_TCL    ?= flow/scan.tcl
 
 OPENROAD         ?= openroad
 KLAYOUT          ?= klayout
-REMOVE_ABC_BUFFERS := $(shell sed -n 's/^export REMOVE_ABC_BUFFERS *= *//p' $(FLOW_ROOT)/flow/config.mk)
 ORFS_MAKE         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk FLOW_DESIGN_JSON=$(FLOW_DESIGN_JSON) \
                     WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(FLOW_THREADS)
@@ -28,7 +27,8 @@ FLOW_SRAM         = RM_IHPSG13_1P_512x64_c2_bm_bist
 FLOW_SRAM_LIBS    = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(FLOW_BUILD)/lib/$(FLOW_SRAM)_$(corner).lib)
 FLOW_COMMON      := $(FLOW_ROOT)/flow/common.tcl $(FLOW_ROOT)/flow/settings.tcl $(FLOW_SDC) $(FLOW_SRAM_LIBS)
 
-SYNTH_ODB         = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/gorse_pxb/base/1_synth.odb
+ORFS_SYNTH_ODB    = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/gorse_pxb/base/1_synth.odb
+SYNTH_ODB         = $(FLOW_BUILD)/synth.odb
 SYNTH_V           = $(FLOW_BUILD)/synth.v
 FLOORPLAN_ODB     = $(FLOW_BUILD)/floorplan.odb
 SCAN_ODB          = $(if $(FLOW_SCAN_TCL),$(FLOW_BUILD)/scan.odb,$(FLOORPLAN_ODB))
@@ -113,6 +113,7 @@ $(FLOW_BUILD)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
 $(FLOW_BUILD)/synth.inputs:     $(FLOW_RTL) $(FLOW_DESIGN_JSON) $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC)
+$(FLOW_BUILD)/synth_clean.inputs: $(ORFS_SYNTH_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/synth_clean.tcl
 $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pads.tcl
 $(FLOW_BUILD)/scan.inputs:      $(FLOORPLAN_ODB) $(FLOW_COMMON) $(FLOW_SCAN_TCL)
 $(FLOW_BUILD)/pdn.inputs:       $(SCAN_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/pdn.tcl
@@ -141,12 +142,11 @@ $(FLOW_BUILD)/image.inputs:     $(PLACE_ODB) $(FLOW_ROOT)/flow/image.py
 # ----------------------------------------------------------------------------
 # Synthesis in ORFS
 # ----------------------------------------------------------------------------
-$(SYNTH_ODB): $(FLOW_BUILD)/synth.inputs
+$(ORFS_SYNTH_ODB): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(FLOW_BUILD)/logs
 	cd $(FLOW_ROOT) && $(ORFS_MAKE) clean_synth > /dev/null
 	cd $(FLOW_ROOT) && $(ORFS_MAKE) synth > $(FLOW_BUILD)/logs/synth.log 2>&1 \
 	    || { tail -40 $(FLOW_BUILD)/logs/synth.log; exit 1; }
-	cp $(@D)/1_2_yosys.v $(SYNTH_V)
 
 # ----------------------------------------------------------------------------
 # Bank Liberty
@@ -165,9 +165,13 @@ $(FLOW_BUILD)/lib/$(FLOW_SRAM)_%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(FL
 define flow_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	cd $(FLOW_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ \
-	    REMOVE_ABC_BUFFERS=$(REMOVE_ABC_BUFFERS) \
 	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(3)
 endef
+
+$(SYNTH_ODB): $(FLOW_BUILD)/synth_clean.inputs
+	$(call flow_stage,synth_clean,$(ORFS_SYNTH_ODB),flow/synth_clean.tcl)
+
+$(SYNTH_V): $(SYNTH_ODB)
 
 $(FLOORPLAN_ODB): $(FLOW_BUILD)/floorplan.inputs
 	$(call flow_stage,floorplan,$(SYNTH_ODB),flow/floorplan.tcl)

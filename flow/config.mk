@@ -49,9 +49,6 @@ export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 
-# ABC's buffers are stripped at the floorplan, so cell counts leave them out.
-export REMOVE_ABC_BUFFERS     = 1
-
 # Pads are instantiated by hand. Left usable, ABC takes input pads for buffers.
 export DONT_USE_CELLS        += sg13g2_IOPad*
 

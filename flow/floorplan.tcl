@@ -10,11 +10,6 @@ load_stage
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# ABC's buffers go now; repair puts back what the placed design needs.
-if {$::env(REMOVE_ABC_BUFFERS)} {
-    remove_buffers
-}
-
 # ----------------------------------------------------------------------------
 # Sizes from the libraries and the netlist
 # ----------------------------------------------------------------------------
