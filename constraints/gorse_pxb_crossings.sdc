@@ -23,12 +23,14 @@ set_false_path -hold                    -from [get_clocks core_clk] -to [get_clo
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pcix_clk] -to [get_clocks lnk_rx_clk]
 set_false_path -hold                    -from [get_clocks pcix_clk] -to [get_clocks lnk_rx_clk]
 
-# A pointer launched in the core may change again one core period later.
-# Its bits must reach the far side's first stages in order, which those
-# stages' own clock skew and the core registers' skew would upset near the
-# 8 ns bound, so the pointer paths are held to 6 ns: 8.51 ns less 1 ns of
-# launch skew and 1.5 ns of capture skew.
+# A Gray pointer or count launched in the core may change again one core
+# period later. Its bits must reach the far side's first stages in order,
+# which those stages' own clock skew and the core registers' skew would upset
+# near the 8 ns bound, so these paths are held to 6 ns: 8.51 ns less 1 ns of
+# launch skew and 1.5 ns of capture skew. The counts of pcix_if cross from
+# the core only.
 set_max_delay 6.0 -ignore_clock_latency -to [get_pins {u_core.u_fifo_*.gen_*_gray_sync*u_sync.stage?0?*/D}]
+set_max_delay 6.0 -ignore_clock_latency -to [get_pins {u_core.u_pcix_if.gen_count_sync*u_sync.stage?0?*/D}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -364,6 +364,34 @@ proc check_timing_setup {{chains stitched}} {
     require timing_setup $problems
 }
 
+# Gray counts leaving the core may step again one core period later, so the
+# first stage of each of their synchronizers must be held to the pointer
+# bound of the crossing constraints, not the 8 ns of other crossings.
+proc check_pointer_bounds {} {
+    global pointer_sync_pins pointer_bound
+    set problems {}
+    foreach pattern $pointer_sync_pins {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            lappend problems "no synchronizer stage matches $pattern"
+            continue
+        }
+        foreach pin $pins {
+            set path [find_timing_paths -to $pin -path_delay max]
+            if {![llength $path]} {
+                lappend problems "[get_full_name $pin]: no timed path"
+                continue
+            }
+            set arrival  [get_property [lindex [get_property $path points] end] arrival]
+            set required [expr {$arrival + [get_property $path slack]}]
+            if {$required > $pointer_bound + 0.001} {
+                lappend problems "[get_full_name $pin]: required [format %.3f $required] ns, bound $pointer_bound ns"
+            }
+        }
+    }
+    require pointer_bounds $problems
+}
+
 # Banks and other blocks: placed and fixed, inside the core, on the
 # manufacturing and routing grids, unrotated and clear of one another.
 proc check_macros {} {

@@ -13,6 +13,7 @@ set_dont_use $dont_use_cells
 # Design checks
 # ----------------------------------------------------------------------------
 check_timing_setup unstitched
+check_pointer_bounds
 check_macros
 global_connect
 check_supplies

@@ -27,6 +27,14 @@ set liberty_corners [dict create \
         $::env(FLOW_BUILD)/lib/${sram_master}_fast_1p32V_m55C.lib]]
 set liberty_files           [dict get $liberty_corners $timing_corner]
 
+# First synchronizer stages of the Gray counts that leave the core, and their
+# bound (the crossing constraints' pointer bound)
+set pointer_sync_pins {
+    u_core.u_fifo_*.gen_*_gray_sync*u_sync.stage?0?*/D
+    u_core.u_pcix_if.gen_count_sync*u_sync.stage?0?*/D
+}
+set pointer_bound           6.0
+
 # ----------------------------------------------------------------------------
 # Floorplan: die, core and pad ring
 # ----------------------------------------------------------------------------
