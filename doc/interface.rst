@@ -416,8 +416,8 @@ The bridge answers each command as follows.
 +========================+========================================================================+
 | Memory Write Block     | The data is accepted as one posted piece of up to 512 bytes. The       |
 |                        | bridge signals Disconnect on the data phase that holds the last byte   |
-|                        | before a 512-byte boundary, so a piece never crosses one, and the host |
-|                        | issues the rest as a new transaction                                   |
+|                        | before a 512-byte boundary when the write goes on past it, so a piece  |
+|                        | never crosses one, and the host issues the rest as a new transaction   |
 +------------------------+------------------------------------------------------------------------+
 | Memory Write           | The bridge signals Disconnect on the first data phase, so each Memory  |
 |                        | Write moves exactly one DWORD with the byte enables of its data phase  |
@@ -490,7 +490,7 @@ the first register, which gives the timing below. Clocks are counted from the ad
 |                                      | FRAME# appears or the bridge deasserts REQ#              |
 +--------------------------------------+----------------------------------------------------------+
 | End of a bridge transaction          | One idle clock before a bridge transaction of another    |
-|                                      | class, two before one of the same class. The idle clock  |
+|                                      | class, four before one of the same class. The idle clock |
 |                                      | in which the bridge deasserts IRDY# (or FRAME# and IRDY#)|
 |                                      | is the first of these                                    |
 +--------------------------------------+----------------------------------------------------------+
@@ -1036,8 +1036,10 @@ The payload of an FC packet has the fields below.
 The bridge sends flag bits 7:2 as 0 and holds the data bytes at 0 while frame is 0. Its receiver drops a
 packet and counts it in ``ERROR_COUNT`` when frame differs between the two bytes of a clock, when the packet
 ends inside a DWORD or has no payload, or when its type is unknown. A word that finds the receive FIFO full
-is lost, and the rest of its packet is dropped and counted in the same way. An FC packet of class 3 is
-ignored and counted. The receiver does not check the flags. Flag bits 7:2 are ignored on every packet, and
+is lost, and the rest of its packet is dropped and counted in the same way. A packet already under way
+when the link domain leaves reset is dropped and counted in ``ERROR_COUNT``, unless the byte pair at which
+the receiver joins it begins with a known type, in which case the receiver takes the rest as a new packet.
+An FC packet of class 3 is ignored and counted. The receiver does not check the flags. Flag bits 7:2 are ignored on every packet, and
 the flags of a TLP packet are ignored altogether. An FC packet acts on its first payload DWORD only, and
 further DWORDs are ignored without being counted.
 

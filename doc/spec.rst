@@ -1109,8 +1109,8 @@ Each link direction therefore carries about 95 MB/s of payload.
 
 The PCI-X bus carries 32 bits at 50 MHz, 200 MB/s shared by both directions. A transaction takes an address
 phase, an attribute phase and a turnaround clock before its first data phase, and one idle clock after its
-last. The bridge leaves one idle clock before its next transaction of another class and two before one of
-the same class, the idle clock that ends a transaction included (`Interface Specification`_, section 3.8).
+last. The bridge leaves one idle clock before its next transaction of another class and four before one
+of the same class, the idle clock that ends a transaction included (`Interface Specification`_, section 3.8).
 Its transactions with data end at every 128-byte ADB, while the host's Memory Write Block runs to the
 bridge's 512-byte boundary. The table below assumes that targets claim in clock 3 without wait states and
 that the bus is granted without further idle clocks.
@@ -1120,20 +1120,20 @@ that the bus is granted without further idle clocks.
 +==============================================+====================+================+
 | Host Memory Write Block, one transaction     | 3 + 128 + 1 = 132  | 193.9 MB/s     |
 +----------------------------------------------+--------------------+----------------+
-| Bridge Memory Write Block, four of 128 bytes | 4 x (3 + 32 + 2) = | 173.0 MB/s     |
-|                                              | 148                |                |
+| Bridge Memory Write Block, four of 128 bytes | 4 x (3 + 32 + 4) = | 164.1 MB/s     |
+|                                              | 156                |                |
 +----------------------------------------------+--------------------+----------------+
-| One burst each way                           | 280                | 182.9 MB/s     |
+| One burst each way                           | 288                | 177.8 MB/s     |
 +----------------------------------------------+--------------------+----------------+
 
-The bus therefore carries about 183 MB/s of 512-byte bursts in both directions together, less than the two
+The bus therefore carries about 178 MB/s of 512-byte bursts in both directions together, less than the two
 link directions together, and it is the limit of the part.
 
 12.3 Goal
 ---------
 
 The specification's goal is a sustained full-duplex DMA rate of at least 150 MB/s of payload through the
-bridge in both directions together. This leaves about 18% of the bus for read requests, split responses,
+bridge in both directions together. This leaves about 16% of the bus for read requests, split responses,
 Retries and arbitration. The workload run of the testbench prints the rate as ``FIGURE dma_mbps``.
 
 Upstream reads hold link rate only while the host round trip is short. At 95 MB/s a 512-byte piece takes

@@ -57,7 +57,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Current density | under 70% of the technology LEF's limit | 33.3% of the LEF limit at worst (Metal1) | met | r32, 244a822 |
 | Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r32, 244a822 |
 | Decaps | one in every row gap that holds one | 24,365 of 24,365 row gaps wide enough hold one | met | r32, 244a822 |
-| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule hold a 0.35 ns setup margin for it, and the worst path keeps +0.354 ns against the 0.12 ns that grounded fill costs such paths (specification 8.5) | met by margin | r32, 244a822 |
+| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule hold a 0.35 ns setup margin for it. Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.354 ns) keeps about 0.03 ns, and the FIFO word paths (+0.400 ns in shift, no worse than +0.354 ns in func) at least 0.23 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by a 0.03 ns margin on an estimate | r32, 244a822 |
 | DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r32, 244a822 |
 | LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r32, 244a822 |
 | Power | measured on the sustained workload | 179.2 mW at typical on the sustained workload | recorded | r32, 244a822 |
