@@ -1087,9 +1087,11 @@ When ``lnk_if`` leaves reset (after ``rst_n``, after ``lnk_rst_n`` or when ``LIN
 bridge sends an INIT FC packet for each of the posted, non-posted and completion classes, in that order,
 with the credits of section 5.3, 0 for infinite, and ACK clear. Because the INIT packets hand out the full
 receive credit again, they wait until the posted slots for the host are empty and no device read is
-queued. The link is up when the three INIT packets are sent and an INIT FC packet, with or without ACK, has
-been received for all three classes. The ACK flag of a received INIT is not examined. The bridge sends its
-three INIT packets once per start and never in answer to a received INIT.
+queued. A posted slot or a non-posted queue entry that frees before the INIT packets are sent returns no
+credit, since the INIT packets already cover it. The link is up when the three INIT packets are sent and
+an INIT FC packet, with or without ACK, has been received for all three classes. The ACK flag of a received
+INIT is not examined. The bridge sends its three INIT packets once per start and never in answer to a
+received INIT.
 
 Every TLP received before link-up is discarded without a count and returns no credit. An FC update (INIT
 clear) for a class whose INIT has not yet been received is ignored without a count. Once the link is up,
@@ -1536,10 +1538,10 @@ A reset of one domain alone, with the other two running, has the outcome listed 
 |                    | own slot and dropped, so it never reaches a new device read. Device reads  |
 |                    | still waiting in the upstream non-posted queue are closed one every four   |
 |                    | core cycles while the core sees the link down. One still waiting when the  |
-|                    | link domain leaves reset is served, its CplD is sent after link-up, and    |
-|                    | its non-posted credit is returned in an FC update on top of the eight of   |
-|                    | the INIT packet. The interrupt state is cleared. The link restarts from    |
-|                    | its initial credit exchange, and the tag generation steps                  |
+|                    | link domain leaves reset is served, and its CplD is sent after link-up.    |
+|                    | Its non-posted credit is covered by the INIT packet (section 5.4). The     |
+|                    | interrupt state is cleared. The link restarts from its initial credit      |
+|                    | exchange, and the tag generation steps                                     |
 +--------------------+----------------------------------------------------------------------------+
 | ``LINK_DISABLE``   | As ``lnk_rst_n``, held until the bit is cleared                            |
 | set                |                                                                            |

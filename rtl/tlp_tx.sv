@@ -204,6 +204,9 @@ module tlp_tx
   logic        send_posted_update;
   logic        send_np_update;
 
+  // A return before the INIT packets are sent is for credit of the previous
+  // session, which the INIT packets grant again in full. The counters keep
+  // their initial values until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       give_posted_header <= POSTED_HEADERS;
@@ -211,7 +214,7 @@ module tlp_tx
       give_np_header     <= NP_HEADERS;
       posted_dirty       <= 1'b0;
       np_dirty           <= 1'b0;
-    end else if (link_down) begin
+    end else if (link_down || !init_sent) begin
       give_posted_header <= POSTED_HEADERS;
       give_posted_data   <= POSTED_DATA;
       give_np_header     <= NP_HEADERS;

@@ -2426,6 +2426,135 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Test: credits returned after a link restart
+  // ==========================================================================
+  task automatic restart_link(realtime width);
+    lnk_rst_n = 0;
+    sb.link_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    #(width);
+    lnk_rst_n = 1;
+  endtask
+
+  task automatic test_credit_restart_posted();
+    byte unsigned d[$];
+    bit [31:0]    e0, e1;
+    int unsigned  sent0;
+    int unsigned  sent;
+
+    power_on();
+    configure();
+
+    // four writes held in their slots across the reset
+    u_host.hold_grant = 1;
+    for (int i = 0; i < 4; i++) begin
+      make_bytes(512, 8'h60 + i, d);
+      u_link.write_bytes(HOST_DMA + 32'h1_0000 + i * 512, d);
+    end
+    u_link.wait_sent();
+    #2us;
+    note("credit_restart_posted: lnk_rst_n for 300 ns with four device writes in their slots");
+    restart_link(300ns);
+    u_host.hold_grant = 0;
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+    `WAIT_FOR(sb.pending_up() == 0, 50us, "the four held writes on PCI-X")
+    cfg_rd(CFG_ERRORS, e0);
+
+    // 22 writes against 16 posted headers
+    u_host.hold_grant = 1;
+    sent0 = u_link.writes_sent;
+    for (int i = 0; i < 22; i++) begin
+      make_bytes(256, 8'h70 + i, d);
+      u_link.write_bytes(HOST_DMA + 32'h2_0000 + i * 256, d);
+    end
+    `WAIT_FOR(u_link.writes_sent - sent0 >= 16 && u_link.tx_tlp == null, 100us, "16 device writes on the link")
+    pcix_cycles(500);
+    sent = u_link.writes_sent - sent0;
+    note($sformatf("credit_restart_posted: %0d device writes sent within the posted credit", sent));
+    check(sent == 16, $sformatf("%0d device writes sent within the posted credit, expected 16", sent));
+
+    u_host.hold_grant = 0;
+    u_link.wait_sent();
+    drain();
+    cfg_rd(CFG_ERRORS, e1);
+    check(e1[15:0] == e0[15:0], $sformatf("ERROR_COUNT rose by %0d after the restart", e1[15:0] - e0[15:0]));
+    finish_test();
+  endtask
+
+  task automatic test_credit_restart_np();
+    int           dtags[$];
+    bit [7:0]     old_tags[$];
+    bit [31:0]    e0, e1;
+    int unsigned  sent0;
+    int unsigned  sent;
+    int unsigned  seen;
+
+    power_on();
+    configure();
+
+    // 14 device reads at the host, 8 queued
+    u_host.hold_completions = 1;
+    for (int i = 0; i < 22; i++) begin
+      dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h1_0000 + i * 256, 256));
+      old_tags.push_back(dtags[i]);
+    end
+    `WAIT_FOR(u_host.owed.size() == 14 && u_link.req_q.size() == 0 && u_link.tx_tlp == null, 50us,
+              "14 device reads at the host and 8 queued")
+    pcix_cycles(100);
+
+    note("credit_restart_np: lnk_rst_n for 80 ns with eight device reads queued");
+    u_link.capture_cpls = 1;
+    @(posedge lnk_rx_clk);
+    #3ns;
+    restart_link(SHORTEST_RESET);
+    u_host.hold_completions = 0;
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+    u_host.wait_owed_done();
+
+    // completions of reads still queued at the reset
+    do begin
+      seen = u_link.captured_cpls.size();
+      pcix_cycles(500);
+    end while (u_link.captured_cpls.size() != seen);
+    note($sformatf("credit_restart_np: %0d completions of reads queued across the reset", seen));
+    foreach (u_link.captured_cpls[i])
+      check(u_link.captured_cpls[i].tag inside {old_tags},
+            $sformatf("completion after the restart for device tag %h, which was never requested",
+                      u_link.captured_cpls[i].tag));
+    u_link.captured_cpls.delete();
+    u_link.capture_cpls = 0;
+    cfg_rd(CFG_ERRORS, e0);
+
+    // 24 reads against 14 entries and 8 non-posted headers
+    u_host.hold_completions = 1;
+    sent0 = u_link.tlps_sent;
+    dtags.delete();
+    for (int i = 0; i < 24; i++)
+      dtags.push_back(u_link.read_bytes(HOST_DMA + 32'h2_0000 + i * 256, 256));
+    `WAIT_FOR(u_host.owed.size() == 14 && u_link.tx_tlp == null, 50us, "14 new device reads at the host")
+    pcix_cycles(500);
+    sent = u_link.tlps_sent - sent0;
+    note($sformatf("credit_restart_np: %0d device reads sent within the non-posted credit", sent));
+    check(sent == 22, $sformatf("%0d device reads sent within the non-posted credit, expected 22", sent));
+
+    u_host.hold_completions = 0;
+    foreach (dtags[i]) begin
+      `WAIT_FOR(u_link.dev_read_done.exists(dtags[i]), 100us, $sformatf("device read %0d after the restart", i))
+      check(u_link.dev_read_done.exists(dtags[i]) && u_link.dev_read_final[dtags[i]].status == CS_SC,
+            $sformatf("device read %0d after the restart did not complete", i));
+    end
+    drain();
+    cfg_rd(CFG_ERRORS, e1);
+    check(e1[15:0] == e0[15:0], $sformatf("ERROR_COUNT rose by %0d after the restart", e1[15:0] - e0[15:0]));
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -2464,6 +2593,8 @@ module gorse_tb;
       "bist_link_up":   test_bist_link_up();
       "split_length":   test_split_length();
       "link_held_read": test_link_held_read();
+      "credit_restart_posted": test_credit_restart_posted();
+      "credit_restart_np":     test_credit_restart_np();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -2489,6 +2620,8 @@ module gorse_tb;
       "bist_link_up":   return 300us;
       "split_length":   return 200us;
       "link_held_read": return 200us;
+      "credit_restart_posted": return 300us;
+      "credit_restart_np":     return 300us;
       default:          return 1000us;
     endcase
   endfunction

@@ -52,6 +52,7 @@ module pcix_host
   int unsigned retry_pct         = 0;   // Retry of bridge transactions
   int unsigned disconnect_pct    = 0;   // Disconnect inside bridge writes
   int unsigned gnt_delay_pct     = 0;   // GNT# held off for a few clocks
+  bit          hold_grant        = 0;   // GNT# withheld from the bridge until cleared
   int unsigned completion_delay  = 4;   // clocks from Split Response to answer
   int unsigned completion_jitter = 0;
   int unsigned completion_order  = 0;   // 0 oldest first, 1 newest first, 2 random
@@ -857,6 +858,11 @@ module pcix_host
   task automatic arbitrate(bit s_req, bit started);
     bit host_wants = ((op_q.size() > 0 && op_hold == 0) || (sc_q.size() > 0 && sc_hold == 0) ||
                       cfg_q.size() > 0) && ist != I_RUN;
+    if (hold_grant) begin
+      grant_open = 0;
+      gnt_n <= 1;
+      return;
+    end
     if (gnt_hold > 0)
       gnt_hold--;
     if (started || s_req)

@@ -692,6 +692,20 @@ package scoreboard_pkg;
           end
         end
       end
+
+      // a read still queued when the link restarted is served all the same
+      foreach (closed_dev[j]) begin
+        read_state s = closed_dev[j];
+        if (!s.forgotten)
+          continue;
+        foreach (s.pieces[i])
+          if (!s.pieces[i].seen && t.addr == (s.pieces[i].dword ? {s.pieces[i].first[31:2], 2'b00} :
+                                                                s.pieces[i].first)) begin
+            r = s;
+            k = i;
+            return 1;
+          end
+      end
       return 0;
     endfunction
 
@@ -923,6 +937,7 @@ package scoreboard_pkg;
     function void link_restarted();
       link_down    = 0;
       foreach (dev_reads[tg]) begin
+        dev_reads[tg].forgotten = 1;
         closed_dev.push_back(dev_reads[tg]);
         foreach (dev_reads[tg].pieces[i])
           if (dev_reads[tg].pieces[i].seen && dev_reads[tg].pieces[i].tag >= 0 &&
