@@ -1242,9 +1242,9 @@ The part is built and verified with 16 sequence-table entries (``OUTSTANDING`` i
 specification holds for that value only. The RTL also builds with 32, which gives tags 0 to 31, but that
 configuration is not verified.
 
-A piece stops matching completions at the header of its last completion, and its tag returns to the free
-list at the end of that packet. Every tag returns to the free list when the link goes down. A completion
-whose generation differs from the current one is dropped and counted.
+A piece stops matching completions at the header of its last completion (section 6.6), and its tag returns
+to the free list at the end of that packet. Every tag returns to the free list when the link goes down. A
+completion whose generation differs from the current one is dropped and counted.
 
 The generation is kept by ``pcix_if`` and stepped by 1, modulo 8, when ``pcix_if`` sees the core go down
 (a core reset) or the link go down. Both seen in the same ``pcix_clk`` cycle give one step. It returns to 0
@@ -1346,6 +1346,15 @@ A piece fails on the events of sections 3.9 and 5.5, and a device-read piece als
 is clear (section 3.8). The first failed piece of a request carries the error to the requester, as a split
 completion error message (index 0) to the host or as a Cpl with Unsupported Request or Completer Abort to
 the device. The pieces before it are delivered, and the later pieces drain without sending anything.
+
+A completion with Successful status and data does not end its request, even when it fails the piece. When
+its Length is no more than the piece still owes and it fails for EP, a locked completion type or a packet
+that ends before or after the last DWORD of its header, its Length is counted against the piece as for a
+good completion. The piece then fails at the end of its last completion, the one that leaves nothing owed,
+and keeps its entry and its tag until then. Any other completion that fails a piece is its last completion,
+and the piece fails at the end of that packet. The later completions of a failed piece are checked as
+usual, and their data never reaches the host. They are counted in ``ERROR_COUNT`` only when they fail a
+check of their own.
 
 A failure does not stop the pieces after it. Pieces not yet cut are still cut and requested, and each later
 piece keeps its sequence-table entry and its tag until its own data has arrived (the device's completions

@@ -600,18 +600,26 @@ module tlp_rx
   // Stage 2 offers the tag, seq_table registers its one-hot match for stage
   // 3, and stage 4 holds the selected entry. Fields that stage 4 needs ride
   // along, because the next packet's header overwrites the h_ registers.
+  //
+  // A completion with Successful status and data does not end its request
+  // even when it fails, so its Length counts against the piece as a good
+  // one would. One with another status, without data, or longer than its
+  // piece still owes is the last of its piece.
   logic       lookup_word;
+  logic       header_counts;
   logic       header_good;
   logic [7:0] cpl_length;
 
-  assign lookup_word = live & h_cpl & (index == 11'd2);
-  assign header_good = (h_dw1[15:13] == 3'b000) & ~h_ep & ~h_cpl_locked & h_has_data &
-                       (h_length <= 11'd128) & ~(r1_word.eop & h_has_data);
-  assign cpl_length  = h_length[7:0];
+  assign lookup_word   = live & h_cpl & (index == 11'd2);
+  assign header_counts = (h_dw1[15:13] == 3'b000) & h_has_data & (h_length <= 11'd128);
+  assign header_good   = header_counts & ~h_ep & ~h_cpl_locked & ~r1_word.eop;
+  assign cpl_length    = h_length[7:0];
 
+  logic       look_counts_2;
   logic       look_good_2;
   logic [7:0] look_length_2;
   logic       look_valid_3;
+  logic       look_counts_3;
   logic       look_good_3;
   logic [7:0] look_length_3;
   logic       look_gen_3;
@@ -621,20 +629,24 @@ module tlp_rx
     if (!rst_n) begin
       lookup_valid  <= 1'b0;
       lookup_tag    <= '0;
+      look_counts_2 <= 1'b0;
       look_good_2   <= 1'b0;
       look_length_2 <= '0;
       look_gen_2    <= 1'b0;
       look_valid_3  <= 1'b0;
+      look_counts_3 <= 1'b0;
       look_good_3   <= 1'b0;
       look_length_3 <= '0;
       look_gen_3    <= 1'b0;
     end else begin
       lookup_valid  <= lookup_word;
       lookup_tag    <= r1_word.data[12:8];
+      look_counts_2 <= header_counts;
       look_good_2   <= header_good;
       look_length_2 <= cpl_length;
       look_gen_2    <= (r1_word.data[15:13] == generation);
       look_valid_3  <= lookup_valid;
+      look_counts_3 <= look_counts_2;
       look_good_3   <= look_good_2;
       look_length_3 <= look_length_2;
       look_gen_3    <= look_gen_2;
@@ -643,6 +655,7 @@ module tlp_rx
 
   logic                  sel_valid;
   logic                  sel_hit;
+  logic                  sel_counts;
   logic                  sel_good;
   logic [7:0]            sel_length;
   logic [ENTRY_BITS-1:0] sel_entry;
@@ -653,6 +666,7 @@ module tlp_rx
     if (!rst_n) begin
       sel_valid   <= 1'b0;
       sel_hit     <= 1'b0;
+      sel_counts  <= 1'b0;
       sel_good    <= 1'b0;
       sel_length  <= '0;
       sel_entry   <= '0;
@@ -661,6 +675,7 @@ module tlp_rx
     end else if (look_valid_3) begin
       sel_valid   <= 1'b1;
       sel_hit     <= lookup_hit & look_gen_3;
+      sel_counts  <= look_counts_3;
       sel_good    <= look_good_3;
       sel_length  <= look_length_3;
       sel_entry   <= lookup_entry;
@@ -672,38 +687,40 @@ module tlp_rx
   end
 
   // stage 4: the entry takes its new pointer and pending count at once
+  logic cpl_counted;
   logic cpl_ok;
-  logic cpl_finish;
+  logic cpl_last;
 
-  assign cpl_ok     = sel_hit & sel_good & (sel_length <= sel_pending);
-  assign cpl_finish = cpl_ok & (sel_length == sel_pending);
+  assign cpl_counted = sel_hit & sel_counts & (sel_length <= sel_pending);
+  assign cpl_ok      = cpl_counted & sel_good;
+  assign cpl_last    = ~cpl_counted | (sel_length == sel_pending);
 
   assign update_valid   = sel_valid & sel_hit;
   assign update_entry   = sel_entry;
-  assign update_pointer = cpl_ok ? (sel_pointer + sel_length[6:0]) : sel_pointer;
-  assign update_pending = cpl_ok ? (sel_pending - sel_length) : sel_pending;
-  assign update_release = ~cpl_ok | cpl_finish;
+  assign update_pointer = cpl_counted ? (sel_pointer + sel_length[6:0]) : sel_pointer;
+  assign update_pending = cpl_counted ? (sel_pending - sel_length) : sel_pending;
+  assign update_release = cpl_last;
 
   logic                  sel_error;
   logic                  cpl_hit_q;
   logic                  cpl_ok_q;
-  logic                  cpl_finish_q;
+  logic                  cpl_last_q;
   logic [ENTRY_BITS-1:0] cpl_entry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sel_error    <= 1'b0;
-      cpl_hit_q    <= 1'b0;
-      cpl_ok_q     <= 1'b0;
-      cpl_finish_q <= 1'b0;
-      cpl_entry_q  <= '0;
+      sel_error   <= 1'b0;
+      cpl_hit_q   <= 1'b0;
+      cpl_ok_q    <= 1'b0;
+      cpl_last_q  <= 1'b0;
+      cpl_entry_q <= '0;
     end else begin
       sel_error <= sel_valid & ~cpl_ok;
       if (sel_valid) begin
-        cpl_hit_q    <= sel_hit;
-        cpl_ok_q     <= cpl_ok;
-        cpl_finish_q <= cpl_finish;
-        cpl_entry_q  <= sel_entry;
+        cpl_hit_q   <= sel_hit;
+        cpl_ok_q    <= cpl_ok;
+        cpl_last_q  <= cpl_last;
+        cpl_entry_q <= sel_entry;
       end
     end
   end
@@ -832,28 +849,43 @@ module tlp_rx
   // Commit after the last write
   // ==========================================================================
   // A posted write enters the queue, and a completion marks its piece done,
-  // only once its last word has passed the spine register. A failed
-  // completion also ends its piece only with the end of its packet, and its
-  // tag goes back to the free list then too. Completions take one stage
-  // more than posted writes, so that one without data ends in the very
-  // cycle its entry is selected; its own selection is used then instead of
-  // the registered copy.
-  logic                  e2_commit;
-  logic                  e2_cpl;
-  logic                  e2_bad;
-  logic [2:0]            e3;
-  logic [1:0]            e4;
-  logic                  piece_hit;
-  logic                  piece_ok;
-  logic                  piece_finish;
-  logic [ENTRY_BITS-1:0] piece_entry;
-  logic                  piece_fail;
+  // only once its last word has passed the spine register. A piece is done
+  // with its last completion, and its tag goes back to the free list at the
+  // end of that packet. Completions take one stage more than posted writes,
+  // so that one without data ends in the very cycle its entry is selected;
+  // its own selection is used then instead of the registered copy.
+  //
+  // A failure before the last completion is held per entry until then,
+  // because the device still sends the rest under the same tag.
+  logic                   e2_commit;
+  logic                   e2_cpl;
+  logic                   e2_bad;
+  logic [2:0]             e3;
+  logic [1:0]             e4;
+  logic                   piece_hit;
+  logic                   piece_ok;
+  logic                   piece_last;
+  logic [ENTRY_BITS-1:0]  piece_entry;
+  logic                   piece_error;
+  logic                   piece_fail;
+  logic [OUTSTANDING-1:0] failed_early;
 
-  assign piece_hit    = sel_valid ? sel_hit : cpl_hit_q;
-  assign piece_ok     = sel_valid ? cpl_ok : cpl_ok_q;
-  assign piece_finish = sel_valid ? cpl_finish : cpl_finish_q;
-  assign piece_entry  = sel_valid ? sel_entry : cpl_entry_q;
-  assign piece_fail   = ~piece_ok | e4[1];
+  assign piece_hit   = sel_valid ? sel_hit : cpl_hit_q;
+  assign piece_ok    = sel_valid ? cpl_ok : cpl_ok_q;
+  assign piece_last  = sel_valid ? cpl_last : cpl_last_q;
+  assign piece_entry = sel_valid ? sel_entry : cpl_entry_q;
+  assign piece_error = ~piece_ok | e4[1];
+  assign piece_fail  = piece_error | failed_early[piece_entry];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      failed_early <= '0;
+    end else if (link_down) begin
+      failed_early <= '0;
+    end else if (e4[0] && piece_hit) begin
+      failed_early[piece_entry] <= piece_fail & ~piece_last;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -864,7 +896,8 @@ module tlp_rx
       e4        <= '0;
     end else begin
       e2_commit <= commit_now;
-      e2_cpl    <= packet_end & h_cpl;
+      // a completion cut before its tag word selected no entry
+      e2_cpl    <= packet_end & h_cpl & (index > 11'd1);
       e2_bad    <= bad_length | broken;
       e3        <= {e2_bad, e2_cpl, e2_commit};
       e4        <= e3[2:1];
@@ -882,7 +915,7 @@ module tlp_rx
     end else begin
       p_push     <= e3[0];
       pwu_commit <= e3[0];
-      done_valid <= e4[0] & piece_hit & (piece_finish | piece_fail);
+      done_valid <= e4[0] & piece_hit & piece_last;
       done_entry <= piece_entry;
       done_fail  <= piece_fail;
       tag_return <= e4[0];

@@ -2427,6 +2427,105 @@ module gorse_tb;
   endtask
 
   // ==========================================================================
+  // Test: failed completions that are not the last of their piece
+  // ==========================================================================
+  task automatic held_new_read(input int old_tg, input bit [7:0] old_tag, input bit [31:0] addr,
+                               output int tg, output bit [7:0] tag);
+    int waiting = u_link.answers.size();
+    u_link.hold_reads = 1;
+    tg = u_host.read_block_nb(addr, 448);
+    `WAIT_FOR(u_link.answers.size() == waiting + 1, 50us, "the new host read at the device")
+    tag = u_link.answers[waiting].request.tag;
+    u_link.answers[waiting].keep = 1;
+    note($sformatf("poisoned_tag: new read took tag %h, the failed piece holds %h", tag, old_tag));
+    check(tag != old_tag, $sformatf("new host read took tag %h while the failed piece still owes data", tag));
+  endtask
+
+  task automatic new_read_waits(int tg, string what);
+    pcix_cycles(100);
+    check(!u_host.seq_done.exists(tg) && u_host.seqs.exists(tg) && u_host.seqs[tg].bytes == 0,
+          $sformatf("new host read got data before the device answered it (%s)", what));
+    u_link.hold_reads = 0;
+    foreach (u_link.answers[i]) begin
+      u_link.answers[i].keep = 0;
+      u_link.answers[i].due  = 0;
+    end
+    u_host.wait_seq(tg);
+    check(!u_host.seq_final[tg].error, $sformatf("new host read ended in error (%s)", what));
+  endtask
+
+  task automatic test_poisoned_tag();
+    int        old_tg;
+    int        new_tg;
+    bit [7:0]  old_tag;
+    bit [7:0]  new_tag;
+    bit [31:0] e0, e1;
+    tlp        t;
+
+    power_on();
+    configure();
+    cfg_rd(CFG_ERRORS, e0);
+
+    // poisoned first 16 DWORDs, the other 112 held back
+    note("poisoned_tag: poisoned CplD of 16 of 128 DWORDs");
+    u_link.poison_first_dw = 16;
+    old_tg = u_host.read_block_nb(bar(32'h3000), 512);
+    `WAIT_FOR(u_link.answers.size() == 1 && u_link.answers[0].keep && u_link.cpl_q.size() == 0 &&
+              u_link.tx_tlp == null, 50us, "the poisoned completion")
+    old_tag = u_link.answers[0].request.tag;
+    pcix_cycles(20);
+    held_new_read(old_tg, old_tag, bar(32'h6000), new_tg, new_tag);
+
+    // rest of the old piece, then the new read
+    u_link.answers[0].keep = 0;
+    u_link.answers[0].due  = 0;
+    u_link.hold_reads = 0;
+    u_host.wait_seq(old_tg);
+    check(u_host.seq_final[old_tg].error && u_host.seq_final[old_tg].message == SCM_COMPLETER_ERROR,
+          "host read with a poisoned completion did not end with a completer error message");
+    `WAIT_FOR(u_link.answers.size() == 1 && u_link.cpl_q.size() == 0 && u_link.tx_tlp == null, 50us,
+              "the rest of the poisoned read")
+    new_read_waits(new_tg, "poisoned");
+
+    // a CplD whose packet carries one DWORD less than its Length
+    note("poisoned_tag: CplD of 16 of 128 DWORDs, one DWORD short");
+    u_link.hold_reads = 1;
+    old_tg = u_host.read_block_nb(bar(32'h3800), 512);
+    `WAIT_FOR(u_link.answers.size() == 1, 50us, "the second held read at the device")
+    old_tag = u_link.answers[0].request.tag;
+    u_link.answers.delete(0);
+    sb.host_reads[old_tg].loss_message = SCM_COMPLETER_ERROR;
+    t = new;
+    t.fmt = 3'b010; t.kind = 5'b01010; t.cid = DEVICE_RID; t.rid = BRIDGE_PCIE_ID; t.tag = old_tag;
+    t.bc = 512; t.lower = 7'h00; t.length = 16;
+    repeat (15) t.dws.push_back(32'h5A5A_5A5A);
+    u_link.send_raw_cpl(t);
+    u_link.wait_sent();
+    pcix_cycles(20);
+    held_new_read(old_tg, old_tag, bar(32'h6800), new_tg, new_tag);
+
+    t = new;
+    t.fmt = 3'b010; t.kind = 5'b01010; t.cid = DEVICE_RID; t.rid = BRIDGE_PCIE_ID; t.tag = old_tag;
+    t.bc = 448; t.lower = 7'h40; t.length = 112;
+    repeat (112) t.dws.push_back(32'hA5A5_A5A5);
+    u_link.send_raw_cpl(t);
+    u_host.wait_seq(old_tg);
+    check(u_host.seq_final[old_tg].error && u_host.seq_final[old_tg].message == SCM_COMPLETER_ERROR,
+          "host read with a short completion did not end with a completer error message");
+    u_link.close_bridge_tag(old_tag);
+    new_read_waits(new_tg, "short");
+
+    // each failed piece counted once, its later completion not at all
+    drain();
+    cfg_rd(CFG_ERRORS, e1);
+    note($sformatf("poisoned_tag: ERROR_COUNT rose by %0d", e1[15:0] - e0[15:0]));
+    check(e1[15:0] - e0[15:0] == 2,
+          $sformatf("ERROR_COUNT rose by %0d, expected 2 for the poisoned and the short completion",
+                    e1[15:0] - e0[15:0]));
+    finish_test();
+  endtask
+
+  // ==========================================================================
   // Test: credits returned after a link restart
   // ==========================================================================
   task automatic restart_link(realtime width);
@@ -2593,6 +2692,7 @@ module gorse_tb;
       "bist_link_up":   test_bist_link_up();
       "split_length":   test_split_length();
       "link_held_read": test_link_held_read();
+      "poisoned_tag":   test_poisoned_tag();
       "credit_restart_posted": test_credit_restart_posted();
       "credit_restart_np":     test_credit_restart_np();
       default: begin
@@ -2620,6 +2720,7 @@ module gorse_tb;
       "bist_link_up":   return 300us;
       "split_length":   return 200us;
       "link_held_read": return 200us;
+      "poisoned_tag":   return 100us;
       "credit_restart_posted": return 300us;
       "credit_restart_np":     return 300us;
       default:          return 1000us;

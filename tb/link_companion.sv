@@ -34,6 +34,7 @@ module link_companion
   int unsigned cpl_max_bytes    = 512;  // CplD cut at this boundary
   int unsigned cpl_gap          = 0;    // byte times between CplDs of one read
   int unsigned cpl_status_next  = 0;    // 1 UR, 2 CA, 3 poisoned, for the next answer
+  int unsigned poison_first_dw  = 0;    // next answer opens with a poisoned CplD of this many DWORDs, rest kept
   bit          ignore_link_state = 0;   // send even while the link is down
   bit          capture_cpls     = 0;    // keep completions for the test instead of checking them
 
@@ -108,6 +109,7 @@ module link_companion
     bit          stale;
     bit          keep;
     int          status;
+    int unsigned poison_dw;
     realtime     t_rx;
   endclass
   answer       answers[$];
@@ -326,6 +328,8 @@ module link_companion
     stop = next_boundary(a.next_addr, cpl_max_bytes);
     if (rcb_split_pct > 0 && rnd_percent(rcb_split_pct))
       stop = next_boundary(a.next_addr, 64);
+    if (a.poison_dw != 0)
+      stop = {a.next_addr[31:2], 2'b00} + a.poison_dw * 4;
     if (stop - a.next_addr > a.remaining)
       stop = a.next_addr + a.remaining;
     for (bit [31:0] d = {a.next_addr[31:2], 2'b00}; d < stop; d += 4) begin
@@ -339,6 +343,13 @@ module link_companion
     c.length = c.dws.size();
     if (a.status == 3)
       c.ep = 1;
+
+    // poisoned opening completion; the rest waits for the test
+    if (a.poison_dw != 0) begin
+      c.ep        = 1;
+      a.poison_dw = 0;
+      a.keep      = 1;
+    end
     n = stop - a.next_addr;
     if (a.request.len_dw() == 1)
       n = a.remaining;
@@ -594,8 +605,10 @@ module link_companion
       a.remaining = t.byte_count_req();
       a.due       = byte_time + answer_delay + rnd_range(0, answer_jitter);
       a.status    = cpl_status_next;
+      a.poison_dw = poison_first_dw;
       a.t_rx      = $realtime;
       cpl_status_next = 0;
+      poison_first_dw = 0;
       answers.push_back(a);
     end else if (t.is_cpl()) begin
       completion_received(t);
