@@ -1089,9 +1089,11 @@ When ``lnk_if`` leaves reset (after ``rst_n``, after ``lnk_rst_n`` or when ``LIN
 bridge sends an INIT FC packet for each of the posted, non-posted and completion classes, in that order,
 with the credits of section 5.3, 0 for infinite, and ACK clear. Because the INIT packets hand out the full
 receive credit again, they wait until the posted slots for the host are empty and no device read is
-queued. The link is up when the three INIT packets are sent and an INIT FC packet, with or without ACK, has
-been received for all three classes. The ACK flag of a received INIT is not examined. The bridge sends its
-three INIT packets once per start and never in answer to a received INIT.
+queued. A posted slot or a non-posted queue entry that frees before the INIT packets are sent returns no
+credit, since the INIT packets already cover it. The link is up when the three INIT packets are sent and
+an INIT FC packet, with or without ACK, has been received for all three classes. The ACK flag of a received
+INIT is not examined. The bridge sends its three INIT packets once per start and never in answer to a
+received INIT.
 
 Every TLP received before link-up is discarded without a count and returns no credit. An FC update (INIT
 clear) for a class whose INIT has not yet been received is ignored without a count. Once the link is up,
@@ -1242,9 +1244,9 @@ The part is built and verified with 16 sequence-table entries (``OUTSTANDING`` i
 specification holds for that value only. The RTL also builds with 32, which gives tags 0 to 31, but that
 configuration is not verified.
 
-A piece stops matching completions at the header of its last completion, and its tag returns to the free
-list at the end of that packet. Every tag returns to the free list when the link goes down. A completion
-whose generation differs from the current one is dropped and counted.
+A piece stops matching completions at the header of its last completion (section 6.6), and its tag returns
+to the free list at the end of that packet. Every tag returns to the free list when the link goes down. A
+completion whose generation differs from the current one is dropped and counted.
 
 The generation is kept by ``pcix_if`` and stepped by 1, modulo 8, when ``pcix_if`` sees the core go down
 (a core reset) or the link go down. Both seen in the same ``pcix_clk`` cycle give one step. It returns to 0
@@ -1346,6 +1348,15 @@ A piece fails on the events of sections 3.9 and 5.5, and a device-read piece als
 is clear (section 3.8). The first failed piece of a request carries the error to the requester, as a split
 completion error message (index 0) to the host or as a Cpl with Unsupported Request or Completer Abort to
 the device. The pieces before it are delivered, and the later pieces drain without sending anything.
+
+A completion with Successful status and data does not end its request, even when it fails the piece. When
+its Length is no more than the piece still owes and it fails for EP, a locked completion type or a packet
+that ends before or after the last DWORD of its header, its Length is counted against the piece as for a
+good completion. The piece then fails at the end of its last completion, the one that leaves nothing owed,
+and keeps its entry and its tag until then. Any other completion that fails a piece is its last completion,
+and the piece fails at the end of that packet. The later completions of a failed piece are checked as
+usual, and their data never reaches the host. They are counted in ``ERROR_COUNT`` only when they fail a
+check of their own.
 
 A failure does not stop the pieces after it. Pieces not yet cut are still cut and requested, and each later
 piece keeps its sequence-table entry and its tag until its own data has arrived (the device's completions
@@ -1538,10 +1549,10 @@ A reset of one domain alone, with the other two running, has the outcome listed 
 |                    | own slot and dropped, so it never reaches a new device read. Device reads  |
 |                    | still waiting in the upstream non-posted queue are closed one every four   |
 |                    | core cycles while the core sees the link down. One still waiting when the  |
-|                    | link domain leaves reset is served, its CplD is sent after link-up, and    |
-|                    | its non-posted credit is returned in an FC update on top of the eight of   |
-|                    | the INIT packet. The interrupt state is cleared. The link restarts from    |
-|                    | its initial credit exchange, and the tag generation steps                  |
+|                    | link domain leaves reset is served, and its CplD is sent after link-up.    |
+|                    | Its non-posted credit is covered by the INIT packet (section 5.4). The     |
+|                    | interrupt state is cleared. The link restarts from its initial credit      |
+|                    | exchange, and the tag generation steps                                     |
 +--------------------+----------------------------------------------------------------------------+
 | ``LINK_DISABLE``   | As ``lnk_rst_n``, held until the bit is cleared                            |
 | set                |                                                                            |
