@@ -522,10 +522,10 @@ start for the reasons below.
 | Posted writes        | The queue is empty, Bus Master Enable is clear, or the next block's data   |
 |                      | is not all in the crossing FIFO                                            |
 +----------------------+----------------------------------------------------------------------------+
-| Read requests        | The queue is empty, Bus Master Enable is clear, the head's relaxed-order   |
-|                      | bit is clear and a posted write queued before it has not completed, no     |
-|                      | PCI-X tag is free, Maximum Outstanding Split Transactions is reached, or   |
-|                      | the failure of an earlier read is still being reported to the core         |
+| Read requests        | The queue is empty, Bus Master Enable is clear, a posted write queued      |
+|                      | before the head has not completed, no PCI-X tag is free, Maximum           |
+|                      | Outstanding Split Transactions is reached, or the failure of an earlier    |
+|                      | read is still being reported to the core                                   |
 +----------------------+----------------------------------------------------------------------------+
 | Split completions    | The queue is empty, the head's relaxed-order bit is clear and a posted     |
 |                      | write queued before it has not completed, or the next block's data is not  |
@@ -533,13 +533,13 @@ start for the reasons below.
 |                      | start                                                                      |
 +----------------------+----------------------------------------------------------------------------+
 
-Posted writes go in their own order. A read request or a split completion whose relaxed-order bit is clear
-waits until every posted write queued before it has completed on the bus. A posted write counts as
-completed once all of its words have gone out on the bus or been discarded, so one that ended in master
-abort or Target-Abort, or that is dropped because Bus Master Enable is clear, counts when its remaining
-words have been discarded. A device write that the core drops before it reaches the crossing FIFO was never
-queued before the read and is not waited for. The relaxed-order bit of a split completion is the RO bit of
-the host's read request (its attribute phase), and that of a read request is the RO bit of the device's MRd.
+Posted writes go in their own order. A read request waits until every posted write queued before it has
+completed on the bus, whatever its relaxed-order bit, and so does a split completion whose relaxed-order bit
+is clear. A posted write counts as completed once all of its words have gone out on the bus or been discarded,
+so one that ended in master abort or Target-Abort, or that is dropped because Bus Master Enable is clear,
+counts when its remaining words have been discarded. A device write that the core drops before it reaches the
+crossing FIFO was never queued before the read and is not waited for. The relaxed-order bit of a split
+completion is the RO bit of the host's read request (its attribute phase).
 
 Transactions with data (Memory Write Block, Memory Write and Split Completion) end at the next ADB. The
 bridge issues one transaction per 128-byte-aligned block and starts it only when all of its data is in the

@@ -283,9 +283,10 @@ without this test, so a request never needs a second entry to make progress.
 
 Towards the PCI-X initiator the upstream queue feeds three crossing FIFOs, one per class (``c2p_pw``,
 ``c2p_rd`` and ``c2p_cpl``). Each read request and split completion carries ``pw_stamp``, the number of
-posted-write headers pushed into ``c2p_pw`` before it, modulo 64. One whose relaxed-order bit is clear
-waits until every posted write with an earlier stamp has completed on the bus. The initiator counts the
-posted writes it has completed, modulo 64, and a stamp has passed when (writes done - stamp) mod 64 < 32.
+posted-write headers pushed into ``c2p_pw`` before it, modulo 64. A read request, and a split completion
+whose relaxed-order bit is clear, waits until every posted write with an earlier stamp has completed on the
+bus. The initiator counts the posted writes it has completed, modulo 64, and a stamp has passed when
+(writes done - stamp) mod 64 < 32.
 Both counts restart at a core reset and at a PCI-X reset. The initiator serves the three classes in round
 robin, advanced after every transaction, so a retried device read never holds back the split completions
 that must pass it.

@@ -409,7 +409,7 @@ module pcix_initiator
   end
 
   assign eligible[CLASS_READ] = c2p_rd_valid && master_enable && core_up && !pending_valid &&
-                                (c2p_rd.ro || stamp_passed(posted_done, c2p_rd.pw_stamp)) &&
+                                stamp_passed(posted_done, c2p_rd.pw_stamp) &&
                                 outstanding < most_limit && any_free;
 
   // split completion or error message

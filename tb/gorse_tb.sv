@@ -2426,6 +2426,97 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Bus record for clock-by-clock checks
+  // ==========================================================================
+  typedef struct {
+    bit        frame;
+    bit        irdy;
+    bit        devsel;
+    bit        trdy;
+    bit        stop;
+    bit [3:0]  cbe;
+    bit [31:0] ad;
+  } bus_clock_t;
+
+  bit         bus_recording = 0;
+  bus_clock_t bus_record[$];
+
+  // signals as asserted, sampled at the edge that ends each clock
+  always @(posedge pcix_clk)
+    if (bus_recording)
+      bus_record.push_back('{frame:  pcix_frame_n === 1'b0,
+                             irdy:   pcix_irdy_n === 1'b0,
+                             devsel: pcix_devsel_n === 1'b0,
+                             trdy:   pcix_trdy_n === 1'b0,
+                             stop:   pcix_stop_n === 1'b0,
+                             cbe:    pcix_cbe_n,
+                             ad:     pcix_ad});
+
+  task automatic start_record();
+    bus_record.delete();
+    bus_recording = 1;
+  endtask
+
+  // Address phases of bridge transactions with this command. A split
+  // completion is the bridge's when it is addressed to the host, and a
+  // memory command when it is addressed outside BAR0.
+  function automatic void bridge_starts(bit [3:0] command, ref int found[$]);
+    found.delete();
+    for (int i = 1; i < bus_record.size(); i++)
+      if (bus_record[i].frame && !bus_record[i - 1].frame && bus_record[i].cbe == command &&
+          (command == PX_SPLIT ? bus_record[i].ad[23:8] == {HOST_BUS, HOST_DEV, 3'b000}
+                               : !sb.rm.in_bar0(bus_record[i].ad)))
+        found.push_back(i);
+  endfunction
+
+  // ==========================================================================
+  // Test: device read with RO set behind a device write
+  // ==========================================================================
+  task automatic test_ro_read_order();
+    byte unsigned d[$];
+    bit [31:0]    addr = HOST_DMA + 32'h0800;
+    bit [31:0]    want;
+    int           found[$];
+    int           tg;
+    tlp           c;
+
+    power_on();
+    configure();
+    u_link.capture_cpls = 1;
+
+    note("ro_read_order: device write, then a read of the same address with RO set");
+    u_host.retry_writes = 1;
+    start_record();
+    make_bytes(64, 8'hA1, d);
+    u_link.write_bytes(addr, d);
+    tg = u_link.read_bytes(addr, 64, 1);
+    #20us;
+    bus_recording = 0;
+    bridge_starts(PX_MRD_BLOCK, found);
+    check(found.size() == 0, $sformatf("device read with RO set issued %0d times while the earlier device write was retried",
+                                       found.size()));
+    u_host.retry_writes = 0;
+
+    // the device gets the data it wrote
+    `WAIT_FOR(u_link.captured_cpls.size() > 0, 50us, "completion of the device read")
+    if (u_link.captured_cpls.size() > 0) begin
+      c = u_link.captured_cpls.pop_front();
+      check(c.status == CS_SC && c.len_dw() == 16, $sformatf("device read with RO set got %s", c.describe()));
+      for (int i = 0; i < c.dws.size() && i < 16; i++) begin
+        want = {d[4 * i], d[4 * i + 1], d[4 * i + 2], d[4 * i + 3]};
+        if (c.dws[i] != want) begin
+          fail($sformatf("device read with RO set returned %h in DWORD %0d, the device wrote %h before it", c.dws[i],
+                         i, want));
+          break;
+        end
+      end
+    end
+    forget_dev_read(tg);
+    u_link.capture_cpls = 0;
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -2464,6 +2555,7 @@ module gorse_tb;
       "bist_link_up":   test_bist_link_up();
       "split_length":   test_split_length();
       "link_held_read": test_link_held_read();
+      "ro_read_order":  test_ro_read_order();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -2489,6 +2581,7 @@ module gorse_tb;
       "bist_link_up":   return 300us;
       "split_length":   return 200us;
       "link_held_read": return 200us;
+      "ro_read_order":  return 80us;
       default:          return 1000us;
     endcase
   endfunction

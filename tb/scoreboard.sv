@@ -658,13 +658,13 @@ package scoreboard_pkg;
         check(t.ro() == r.attr[1] && t.ns() == r.attr[0],
               $sformatf("bridge read at %h has RO/NS %0d%0d, the device sent %0d (ERO %0d)", t.addr, t.ro(), t.ns(),
                         r.attr, rm.ero));
-        if (!r.attr[1])
-          foreach (up_q[i])
-            if (!up_q[i].done && !up_q[i].optional && up_q[i].t_in < r.t_issued) begin
-              fail($sformatf("device read at %h reached the host before the earlier device write to %h",
-                             r.first, up_q[i].addr));
-              break;
-            end
+        // no earlier device write may still be queued, whatever the RO bit
+        foreach (up_q[i])
+          if (!up_q[i].done && !up_q[i].optional && up_q[i].t_in < r.t_issued) begin
+            fail($sformatf("device read at %h reached the host before the earlier device write to %h",
+                           r.first, up_q[i].addr));
+            break;
+          end
       end else begin
         r.pieces[k].seen     = 1;
         r.pieces[k].finished = 1;
