@@ -1001,11 +1001,9 @@ module pcix_initiator
       posted_bytes    <= 10'd0;
       posted_words    <= 8'd0;
       posted_first    <= 1'b0;
-      posted_done     <= 6'd0;
     end else if (!core_up && !(in_flight && txn_class == CLASS_POSTED)) begin
       posted_active  <= 1'b0;
       posted_discard <= 1'b0;
-      posted_done    <= 6'd0;
     end else if (posted_load) begin
       posted_active   <= 1'b1;
       posted_discard  <= 1'b0;
@@ -1013,9 +1011,6 @@ module pcix_initiator
       posted_bytes    <= load_bytes;
       posted_words    <= c2p_pw.dw_count;
       posted_first    <= 1'b1;
-      if (posted_finishing) begin
-        posted_done <= posted_done + 6'd1;
-      end
     end else if (finalize && txn_class == CLASS_POSTED) begin
       if (stale) begin
         posted_active  <= 1'b0;
@@ -1028,7 +1023,6 @@ module pcix_initiator
         if (posted_words_left == 8'd0) begin
           posted_active  <= 1'b0;
           posted_discard <= 1'b0;
-          posted_done    <= posted_done + 6'd1;
         end else if (aborted) begin
           posted_discard <= 1'b1;
         end
@@ -1038,11 +1032,27 @@ module pcix_initiator
       if (posted_words == 8'd1) begin
         posted_active  <= 1'b0;
         posted_discard <= 1'b0;
-        posted_done    <= posted_done + 6'd1;
       end
     end else if (posted_active && !posted_discard && !master_enable && !in_flight) begin
       // With Bus Master Enable clear the write is dropped, as the core drops new ones.
       posted_discard <= 1'b1;
+    end
+  end
+
+  // Posted writes completed. The count is held at zero while the core is
+  // down, also while a write from before the reset is still on the bus,
+  // because the core restarts pw_stamp from zero.
+  logic posted_counted;
+
+  assign posted_counted = posted_finishing || (posted_discard_step && posted_words == 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      posted_done <= 6'd0;
+    end else if (!core_up) begin
+      posted_done <= 6'd0;
+    end else if (posted_counted) begin
+      posted_done <= posted_done + 6'd1;
     end
   end
 

@@ -2517,6 +2517,69 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Test: posted-write count across a core reset
+  // ==========================================================================
+  task automatic test_posted_count_reset();
+    byte unsigned d[$];
+    int           found[$];
+    int           htg;
+    int           dtg;
+
+    power_on();
+    configure();
+    make_bytes(64, 8'h91, d);
+    u_link.write_bytes(HOST_DMA + 32'h0000, d);
+    drain();
+
+    note("posted_count_reset: rst_n for 120 ns during a device write on the bus");
+    make_bytes(512, 8'h92, d);
+    u_link.write_bytes(HOST_DMA + 32'h1000, d);
+    `WAIT_FOR(u_host.tst == u_host.T_RUN && u_host.tcur.cmd == PX_MWR_BLOCK && u_host.tphases >= 2, 20us,
+              "the device write on the bus")
+    rst_n = 0;
+    sb.core_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+
+    // the block on the bus carries zeros from the reset on
+    foreach (sb.up_q[i])
+      if (!sb.up_q[i].done)
+        sb.up_q[i].unchecked = 1;
+    #120ns;
+    rst_n = 1;
+    sb.core_reset(0);
+    u_link.wait_link_up();
+    u_link.cut_allowed = 0;
+    wait_link_ready();
+    drain();
+
+    // a held completion and a device read, both behind a retried write
+    note("posted_count_reset: completion and device read behind a retried device write");
+    u_link.hold_reads = 1;
+    htg = u_host.read_block_nb(bar(32'h2000), 64);
+    `WAIT_FOR(u_link.answers.size() == 1, 20us, "the host read at the device")
+    u_host.retry_writes = 1;
+    start_record();
+    make_bytes(512, 8'h93, d);
+    u_link.write_bytes(HOST_DMA + 32'h3000, d);
+    u_link.wait_sent();
+    #8us;
+    u_link.hold_reads = 0;
+    dtg = u_link.read_bytes(HOST_DMA + 32'h4000, 64);
+    #22us;
+    bus_recording = 0;
+    bridge_starts(PX_SPLIT, found);
+    check(found.size() == 0, "split completion went out while the earlier device write was retried");
+    bridge_starts(PX_MRD_BLOCK, found);
+    check(found.size() == 0, "device read went out while the earlier device write was retried");
+    u_host.retry_writes = 0;
+    u_host.wait_seq(htg);
+    check(!u_host.seq_final[htg].error, "host read after the core reset ended in error");
+    u_link.wait_dev_read(dtg);
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -2556,6 +2619,7 @@ module gorse_tb;
       "split_length":   test_split_length();
       "link_held_read": test_link_held_read();
       "ro_read_order":  test_ro_read_order();
+      "posted_count_reset": test_posted_count_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -2582,6 +2646,7 @@ module gorse_tb;
       "split_length":   return 200us;
       "link_held_read": return 200us;
       "ro_read_order":  return 80us;
+      "posted_count_reset": return 150us;
       default:          return 1000us;
     endcase
   endfunction
