@@ -471,9 +471,9 @@ The bridge requests the bus with REQ#, keeps REQ# asserted while it has work and
 transactions, and releases it when idle. REQ# is also asserted while the next block of a posted write or
 split completion still lacks up to four DWORDs of its data in the crossing FIFO, so that the bus is not
 handed away while they cross. IRDY# is not driven in the bridge's address phase, which is the turnaround
-clock of the previous driver. Its outputs are registered, and GNT#, FRAME# and IRDY# pass through logic to
-the first register, which gives the timing below. Clocks are counted from the address phase as in section
-3.2.
+clock of the previous driver. Its outputs are registered, and GNT#, FRAME#, IRDY#, TRDY# and STOP# pass
+through logic to the first register, which gives the timing below. Clocks are counted from the address phase
+as in section 3.2.
 
 +--------------------------------------+----------------------------------------------------------+
 | Event                                | Bridge as initiator                                      |
@@ -495,7 +495,8 @@ the first register, which gives the timing below. Clocks are counted from the ad
 |                                      | is the first of these                                    |
 +--------------------------------------+----------------------------------------------------------+
 | Disconnect, Retry, Split Response or | FRAME# (if still asserted) and IRDY# deasserted in clock |
-| Target-Abort in clock t              | t+2                                                      |
+| Target-Abort in clock t              | t+2. On the data phase that the bridge intends as its    |
+|                                      | last, the transaction ends as that data phase would      |
 +--------------------------------------+----------------------------------------------------------+
 | No DEVSEL# by clock 5                | Master abort, FRAME# and IRDY# deasserted in clock 7     |
 +--------------------------------------+----------------------------------------------------------+
@@ -604,9 +605,8 @@ for host reads still go out.
 The outcome of an error on a transaction that the bridge initiated is listed below. Immediate data on a
 read, or a Split Response to a write, is treated as Target-Abort. Status bit 29 (received master abort) is
 set on every master abort of a bridge transaction and Status bit 28 (received target abort) on every
-Target-Abort, these two cases included. A read that sees immediate data in clock t ends in clock t+2 as
-after any other response (section 3.8), so the data phases that complete in clocks t and t+1 are taken
-and discarded.
+Target-Abort, these two cases included. A read that sees immediate data ends as after any other response
+(section 3.8), and the data phases that complete before its end are taken and discarded.
 
 +----------------------------------------+----------------------------------------------------------+
 | Event                                  | Outcome                                                  |

@@ -456,6 +456,8 @@ module pcix_if
     .frame_n_in                (frame_n_in),
     .irdy_n_in                 (irdy_n_in),
     .gnt_n_in                  (gnt_n_in),
+    .trdy_n_in                 (trdy_n_in),
+    .stop_n_in                 (stop_n_in),
     .frame_n_out               (frame_n_out),
     .frame_n_oe                (frame_n_oe),
     .irdy_n_out                (irdy_n_out),

@@ -21,6 +21,8 @@ module pcix_initiator
   input  logic                      frame_n_in,
   input  logic                      irdy_n_in,
   input  logic                      gnt_n_in,
+  input  logic                      trdy_n_in,
+  input  logic                      stop_n_in,
 
   // bus pins
   output logic                      frame_n_out,
@@ -144,6 +146,8 @@ module pcix_initiator
   logic       in_flight;
   logic       finalize;
   logic [1:0] outcome;
+  logic       outcome_open;
+  logic [1:0] result;
   logic [5:0] done_next;
   logic       stale;
 
@@ -573,6 +577,8 @@ module pcix_initiator
   logic data_on_read;
   logic started_next;
   logic write_complete;
+  logic single_end;
+  logic response_end;
   logic ending;
   logic [1:0] ending_outcome;
 
@@ -587,8 +593,14 @@ module pcix_initiator
   assign started_next    = txn_started || transfer;
   assign write_complete  = txn_write && started_next && txn_drive == txn_phases - 6'd1;
 
-  assign ending = is_retry || is_split || is_abort || is_master_abort || data_on_read ||
-                  (transfer && stop_q) || write_complete;
+  // The only data phase of a one-phase transaction is taken from the pins,
+  // so that IRDY# is deasserted in the clock after it. A wait state is the
+  // one response without TRDY# or STOP#.
+  assign single_end = txn_single && !(trdy_n_in && stop_n_in);
+
+  assign response_end = is_retry || is_split || is_abort || is_master_abort || data_on_read ||
+                        (transfer && stop_q);
+  assign ending       = response_end || write_complete || single_end;
 
   always_comb begin
     if (is_master_abort) begin
@@ -814,6 +826,7 @@ module pcix_initiator
       txn_started   <= 1'b0;
       txn_responded <= 1'b0;
       outcome       <= OUTCOME_MOVED;
+      outcome_open  <= 1'b0;
       stale         <= 1'b0;
     end else begin
       state <= next_state;
@@ -827,6 +840,7 @@ module pcix_initiator
         txn_started   <= 1'b0;
         txn_responded <= 1'b0;
         outcome       <= OUTCOME_MOVED;
+        outcome_open  <= 1'b0;
         stale         <= 1'b0;
       end else begin
         if (txn_clock != 3'd7) begin
@@ -841,7 +855,8 @@ module pcix_initiator
           txn_responded <= txn_responded || any_response;
           txn_drive     <= next_index;
           if (ending) begin
-            outcome <= ending_outcome;
+            outcome      <= ending_outcome;
+            outcome_open <= !response_end;
           end
         end
       end
@@ -857,7 +872,10 @@ module pcix_initiator
   logic        aborted;
   logic        message_done;
 
-  assign aborted               = outcome == OUTCOME_TARGET_ABORT || outcome == OUTCOME_MASTER_ABORT;
+  // A transaction that ended on its last intended data phase takes its
+  // outcome from the response to that phase, sampled in I_END1.
+  assign result                = outcome_open ? ending_outcome : outcome;
+  assign aborted               = result == OUTCOME_TARGET_ABORT || result == OUTCOME_MASTER_ABORT;
   assign posted_words_left     = posted_words - 8'(done_next);
   assign posted_finishing      = finalize && txn_class == CLASS_POSTED && !stale && posted_words_left == 8'd0;
   assign completion_words_left = completion_words - 8'(done_next);
@@ -873,8 +891,8 @@ module pcix_initiator
     end
   end
 
-  assign set_received_master_abort = finalize && outcome == OUTCOME_MASTER_ABORT;
-  assign set_received_target_abort = finalize && outcome == OUTCOME_TARGET_ABORT;
+  assign set_received_master_abort = finalize && result == OUTCOME_MASTER_ABORT;
+  assign set_received_target_abort = finalize && result == OUTCOME_TARGET_ABORT;
   assign set_completion_discarded  = finalize && aborted && txn_class == CLASS_COMPLETION;
 
   assign record_update_count = record_count - 13'(moved_bytes);
@@ -923,8 +941,8 @@ module pcix_initiator
           end
         end
         CLASS_READ: begin
-          tag_allocate = outcome == OUTCOME_SPLIT;
-          c2p_rd_pop   = outcome != OUTCOME_MOVED && !stale;
+          tag_allocate = result == OUTCOME_SPLIT;
+          c2p_rd_pop   = result != OUTCOME_MOVED && !stale;
         end
         default: begin
         end
@@ -1120,7 +1138,7 @@ module pcix_initiator
     end else if (finalize && txn_class == CLASS_READ && aborted && !stale) begin
       pending_valid  <= 1'b1;
       pending_entry  <= txn_entry;
-      pending_status <= outcome == OUTCOME_MASTER_ABORT ? STATUS_UR : STATUS_CA;
+      pending_status <= result == OUTCOME_MASTER_ABORT ? STATUS_UR : STATUS_CA;
     end else if (read_dropped) begin
       pending_valid  <= 1'b1;
       pending_entry  <= c2p_rd.entry;

@@ -2470,6 +2470,241 @@ module gorse_tb;
         found.push_back(i);
   endfunction
 
+  function automatic string bus_trace(int start, int clocks);
+    string s = "";
+    for (int k = 0; k < clocks && start + k < bus_record.size(); k++) begin
+      bus_clock_t b = bus_record[start + k];
+      s = {s, $sformatf(" %0d:%s%s%s%s%s", k, b.frame ? "F" : "-", b.irdy ? "I" : "-", b.devsel ? "D" : "-",
+                        b.trdy ? "T" : "-", b.stop ? "S" : "-")};
+    end
+    return s;
+  endfunction
+
+  // Clocks of one bridge transaction counted from its address phase. The
+  // last data phase is the one that completes the intended phases or the
+  // first Disconnect, Retry, Split Response or Target-Abort, or clock 6
+  // when no DEVSEL# came. FRAME# must be deasserted in it when all the
+  // intended phases are done, and IRDY# must be asserted from clock 3 to it
+  // and deasserted in the clock after it.
+  task automatic check_bus_ending(int start, int phases, string what);
+    int done    = 0;
+    int last    = -1;
+    bit claimed = 0;
+    note($sformatf("%s:%s", what, bus_trace(start, 10)));
+    for (int k = 0; k < 3; k++)
+      check(bus_record[start + k].frame && !bus_record[start + k].irdy,
+            $sformatf("%s: FRAME# or IRDY# wrong in clock %0d", what, k));
+    for (int k = 3; k < 12 && start + k < bus_record.size(); k++) begin
+      bus_clock_t b = bus_record[start + k];
+      claimed = claimed || b.devsel || bus_record[start + k - 1].devsel;
+      if (b.devsel && b.trdy && b.irdy)
+        done++;
+      if (done == phases || b.stop || (b.trdy && !b.devsel) || (k == 6 && !claimed)) begin
+        last = k;
+        break;
+      end
+    end
+    if (last < 0 || start + last + 1 >= bus_record.size()) begin
+      fail($sformatf("%s: no last data phase found in the record", what));
+      return;
+    end
+    for (int k = 3; k <= last; k++)
+      check(bus_record[start + k].irdy, $sformatf("%s: IRDY# deasserted in clock %0d, before the end in clock %0d",
+                                                  what, k, last));
+    if (done == phases)
+      check(!bus_record[start + last].frame && (phases == 1 || bus_record[start + last - 1].frame),
+            $sformatf("%s: FRAME# not deasserted in clock %0d, the last of %0d data phases", what, last, phases));
+    check(!bus_record[start + last + 1].irdy,
+          $sformatf("%s: IRDY# still asserted in clock %0d, after the last data phase in clock %0d", what, last + 1,
+                    last));
+    check(!bus_record[start + last + 1].frame,
+          $sformatf("%s: FRAME# asserted in clock %0d, after the last data phase in clock %0d", what, last + 1, last));
+  endtask
+
+  // Ends the record and checks the ending of each bridge transaction with
+  // this command.
+  task automatic check_recorded(bit [3:0] command, int count, int phases, string what);
+    int found[$];
+    bus_recording = 0;
+    bridge_starts(command, found);
+    check(found.size() == count, $sformatf("%s: %0d bridge transactions, expected %0d", what, found.size(), count));
+    foreach (found[i])
+      check_bus_ending(found[i], phases, $sformatf("%s (%0d)", what, i));
+  endtask
+
+  // ==========================================================================
+  // Test: IRDY# after the last data phase
+  // ==========================================================================
+  task automatic test_irdy_single();
+    byte unsigned d[$];
+    int           tg;
+
+    power_on();
+    configure();
+    u_host.decode_min = 3;
+    u_host.decode_max = 3;
+
+    note("irdy_single: device writes of one, two and three DWORDs");
+    start_record();
+    make_bytes(4, 8'h71, d);
+    u_link.write_bytes(HOST_DMA + 32'h0100, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 1, "device write of 4 bytes");
+
+    start_record();
+    u_link.write_dwords(HOST_DMA + 32'h0110, '{32'h7172_7374}, 4'b0101, 4'h0);
+    drain();
+    check_recorded(PX_MWR, 1, 1, "device Memory Write of one DWORD");
+
+    start_record();
+    make_bytes(8, 8'h72, d);
+    u_link.write_bytes(HOST_DMA + 32'h0120, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 2, 1, "device write of 8 bytes");
+
+    start_record();
+    make_bytes(12, 8'h73, d);
+    u_link.write_bytes(HOST_DMA + 32'h0140, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 3, "device write of 12 bytes");
+
+    note("irdy_single: split completions and an error message");
+    start_record();
+    u_host.read_block(bar(32'h0200), 4, tg);
+    drain();
+    check_recorded(PX_SPLIT, 1, 1, "split completion of one DWORD");
+
+    start_record();
+    u_host.read_block(bar(32'h0210), 8, tg);
+    drain();
+    check_recorded(PX_SPLIT, 2, 1, "split completion of two DWORDs");
+
+    start_record();
+    u_link.cpl_status_next = 1;
+    u_host.read_block(bar(32'h0300), 64, tg);
+    check(u_host.seq_final[tg].error && u_host.seq_final[tg].message == SCM_COMPLETER_ERROR,
+          "host read answered with UR did not end with a completer error message");
+    drain();
+    check_recorded(PX_SPLIT, 1, 1, "error message");
+
+    note("irdy_single: device read of one DWORD, answered with Split Response");
+    start_record();
+    tg = u_link.read_dword(HOST_DMA + 32'h0100, 4'b1001);
+    u_link.wait_dev_read(tg);
+    drain();
+    check_recorded(PX_MRD_DWORD, 1, 1, "Memory Read DWORD");
+
+    // TRDY# in clock 3 or 5
+    note("irdy_single: device writes of one DWORD with initial wait states");
+    u_host.wait_max = 2;
+    start_record();
+    for (int i = 0; i < 6; i++) begin
+      make_bytes(4, 8'h74 + i, d);
+      u_link.write_bytes(HOST_DMA + 32'h0180 + i * 16, d);
+    end
+    drain();
+    check_recorded(PX_MWR_BLOCK, 6, 1, "device write of 4 bytes after wait states");
+    u_host.wait_max = 0;
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: Target-Abort on the last data phase
+  // ==========================================================================
+  task automatic test_abort_last_phase();
+    byte unsigned d[$];
+    bit [31:0]    v;
+    int           found[$];
+    int           tg;
+
+    power_on();
+    configure();
+    u_host.decode_min = 3;
+    u_host.decode_max = 3;
+
+    note("abort_last_phase: device write of three DWORDs, Target-Abort in clock 5");
+    start_record();
+    u_host.abort_phase = 2;
+    make_bytes(12, 8'h81, d);
+    u_link.write_bytes(HOST_DMA + 32'h0040, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 3, "device write target-aborted on its third data phase");
+    cfg_rd(CFG_CMD_STATUS, v);
+    check(v[28], $sformatf("Received Target Abort not set after a write target-aborted on its last data phase (%h)", v));
+    cfg_wr(CFG_CMD_STATUS, 32'h1000_0000, 4'b1000);
+
+    note("abort_last_phase: split completion of three DWORDs, Target-Abort in clock 5");
+    start_record();
+    u_host.abort_phase = 2;
+    tg = u_host.read_block_nb(bar(32'h0040), 12);
+    #10us;
+    check(!u_host.seq_done.exists(tg), "host read completed after its split completion was target-aborted");
+    if (!u_host.seq_done.exists(tg)) begin
+      u_host.seqs.delete(tg);
+      sb.host_reads.delete(tg);
+    end
+    drain();
+    check_recorded(PX_SPLIT, 1, 3, "split completion target-aborted on its third data phase");
+    cfg_rd(CFG_PCIX_STATUS, v);
+    check(v[18], $sformatf("Split Completion Discarded not set after Target-Abort on the last data phase (%h)", v));
+    cfg_wr(CFG_PCIX_STATUS, 32'h0004_0000, 4'b0100);
+    cfg_rd(CFG_CMD_STATUS, v);
+    check(v[28], $sformatf("Received Target Abort not set after a split completion target-aborted (%h)", v));
+    cfg_wr(CFG_CMD_STATUS, 32'h1000_0000, 4'b1000);
+
+    note("abort_last_phase: one-phase transactions target-aborted, not claimed and retried");
+    start_record();
+    make_bytes(4, 8'h82, d);
+    u_link.write_bytes(HOST_ABORT_LO + 32'h0100, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 1, "device write of 4 bytes target-aborted");
+    cfg_rd(CFG_CMD_STATUS, v);
+    check(v[28] && !v[29], $sformatf("Status %h after a one-phase write was target-aborted, expected bit 28", v));
+    cfg_wr(CFG_CMD_STATUS, 32'h3000_0000, 4'b1000);
+    start_record();
+    u_link.write_bytes(HOST_NONE_LO + 32'h0100, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 1, "device write of 4 bytes not claimed");
+    cfg_rd(CFG_CMD_STATUS, v);
+    check(v[29] && !v[28], $sformatf("Status %h after a one-phase write was not claimed, expected bit 29", v));
+    cfg_wr(CFG_CMD_STATUS, 32'h3000_0000, 4'b1000);
+    start_record();
+    u_host.split_refusal = 2;
+    tg = u_host.read_block_nb(bar(32'h0080), 4);
+    #10us;
+    check(!u_host.seq_done.exists(tg), "host read completed after its one-phase split completion was target-aborted");
+    if (!u_host.seq_done.exists(tg)) begin
+      u_host.seqs.delete(tg);
+      sb.host_reads.delete(tg);
+    end
+    drain();
+    check_recorded(PX_SPLIT, 1, 1, "split completion of one DWORD target-aborted");
+    cfg_rd(CFG_PCIX_STATUS, v);
+    check(v[18], $sformatf("Split Completion Discarded not set after a one-phase split completion aborted (%h)", v));
+    cfg_wr(CFG_PCIX_STATUS, 32'h0004_0000, 4'b0100);
+    cfg_wr(CFG_CMD_STATUS, 32'h3000_0000, 4'b1000);
+
+    start_record();
+    u_host.retry_writes = 1;
+    make_bytes(4, 8'h84, d);
+    u_link.write_bytes(HOST_DMA + 32'h0300, d);
+    #2us;
+    u_host.retry_writes = 0;
+    drain();
+    bus_recording = 0;
+    bridge_starts(PX_MWR_BLOCK, found);
+    check(found.size() >= 2, $sformatf("device write of 4 bytes went out %0d times with Retry", found.size()));
+    foreach (found[i])
+      check_bus_ending(found[i], 1, $sformatf("device write of 4 bytes retried (%0d)", i));
+
+    // the bridge goes on as before
+    make_bytes(64, 8'h83, d);
+    u_link.write_bytes(HOST_DMA + 32'h0200, d);
+    u_host.read_block(bar(32'h0100), 64, tg);
+    check(!u_host.seq_final[tg].error, "host read after the aborted transactions ended in error");
+    finish_test();
+  endtask
+
   // ==========================================================================
   // Test: device read with RO set behind a device write
   // ==========================================================================
@@ -2618,6 +2853,8 @@ module gorse_tb;
       "bist_link_up":   test_bist_link_up();
       "split_length":   test_split_length();
       "link_held_read": test_link_held_read();
+      "irdy_single":    test_irdy_single();
+      "abort_last_phase": test_abort_last_phase();
       "ro_read_order":  test_ro_read_order();
       "posted_count_reset": test_posted_count_reset();
       default: begin
@@ -2645,6 +2882,8 @@ module gorse_tb;
       "bist_link_up":   return 300us;
       "split_length":   return 200us;
       "link_held_read": return 200us;
+      "irdy_single":    return 120us;
+      "abort_last_phase": return 120us;
       "ro_read_order":  return 80us;
       "posted_count_reset": return 150us;
       default:          return 1000us;

@@ -63,6 +63,8 @@ module pcix_host
   int unsigned retry_backoff     = 8;   // clocks before a retried request goes again
   int unsigned next_sc_phases    = 0;   // data phases of the next split completion, 0 for all owed
   int unsigned next_sc_count     = 0;   // byte count of the next split completion, 0 for the owed count
+  int          abort_phase       = -1;  // Target-Abort on this data phase of the next accepted bridge write
+                                        // or split completion, -1 for none
 
   // ==========================================================================
   // Memory
@@ -157,6 +159,7 @@ module pcix_host
   int        tdecode = 0;
   int        trespond = 0;
   int        tdisc = 0;
+  int        tabort = -1;
   int        tphases = 0;
 
   bit        prev_frame = 0;
@@ -658,10 +661,14 @@ module pcix_host
         // appears in an odd clock
         if (tresp == R_ACCEPT && trespond % 2 == 0)
           trespond++;
-        tterminated = (tresp != R_ACCEPT);
         tdisc    = -1;
         if (tresp == R_ACCEPT && rnd_percent(disconnect_pct))
           tdisc = rnd_range(0, 31);
+        tabort = -1;
+        if (tresp == R_ACCEPT && abort_phase >= 0) begin
+          tabort      = abort_phase;
+          abort_phase = -1;
+        end
         tphases = 0;
         tclk    = 1;
         if (tresp == R_NOCLAIM) begin
@@ -674,6 +681,9 @@ module pcix_host
       T_RUN: begin
         bit phase_done = oe_trdy && !d_trdy && !d_devsel && !s_irdy;
         tclk++;
+        // A termination on the data phase the bridge meant as its last ends
+        // the transaction in the next clock, any other one clock later.
+        tterminated = !s_frame;
         if (tclk == 3 && s_irdy)
           fail($sformatf("bridge did not assert IRDY# in clock 3 of %s", tcur.describe()));
         if (phase_done) begin
@@ -690,9 +700,6 @@ module pcix_host
           end
           if (s_frame || !d_stop) begin
             tcur.ending = (!d_stop && !s_frame) ? END_DISCONNECT : END_NORMAL;
-            // a one-phase transaction ends on the first TRDY#, which the
-            // bridge also sees two clocks late
-            tterminated = (tcur.ending == END_DISCONNECT) || (tphases == 1);
             target_finish();
           end else begin
             target_drive(tclk + 1);
@@ -728,8 +735,8 @@ module pcix_host
           tst = T_IDLE;
         end
       end
-      // The bridge reacts to a termination two clocks late, so FRAME# and
-      // IRDY# are checked one clock later after one.
+      // The bridge reacts to a termination before its last data phase two
+      // clocks late, so FRAME# and IRDY# are checked one clock later then.
       T_END2: begin
         oe_devsel <= 0;
         oe_trdy   <= 0;
@@ -887,6 +894,11 @@ module pcix_host
         d_devsel <= !active;
         d_trdy   <= !(c >= trespond);
         d_stop   <= !(c >= trespond && tdisc >= 0 && tphases >= tdisc);
+        if (tabort >= 0 && c >= trespond && tphases >= tabort) begin
+          d_devsel <= 1;
+          d_trdy   <= 1;
+          d_stop   <= 0;
+        end
       end
       R_SPLIT: begin
         d_devsel <= !(active && c < trespond);
