@@ -471,9 +471,9 @@ The bridge requests the bus with REQ#, keeps REQ# asserted while it has work and
 transactions, and releases it when idle. REQ# is also asserted while the next block of a posted write or
 split completion still lacks up to four DWORDs of its data in the crossing FIFO, so that the bus is not
 handed away while they cross. IRDY# is not driven in the bridge's address phase, which is the turnaround
-clock of the previous driver. Its outputs are registered, and GNT#, FRAME# and IRDY# pass through logic to
-the first register, which gives the timing below. Clocks are counted from the address phase as in section
-3.2.
+clock of the previous driver. Its outputs are registered, and GNT#, FRAME#, IRDY#, TRDY# and STOP# pass
+through logic to the first register, which gives the timing below. Clocks are counted from the address phase
+as in section 3.2.
 
 +--------------------------------------+----------------------------------------------------------+
 | Event                                | Bridge as initiator                                      |
@@ -495,7 +495,8 @@ the first register, which gives the timing below. Clocks are counted from the ad
 |                                      | is the first of these                                    |
 +--------------------------------------+----------------------------------------------------------+
 | Disconnect, Retry, Split Response or | FRAME# (if still asserted) and IRDY# deasserted in clock |
-| Target-Abort in clock t              | t+2                                                      |
+| Target-Abort in clock t              | t+2. On the data phase that the bridge intends as its    |
+|                                      | last, the transaction ends as that data phase would      |
 +--------------------------------------+----------------------------------------------------------+
 | No DEVSEL# by clock 5                | Master abort, FRAME# and IRDY# deasserted in clock 7     |
 +--------------------------------------+----------------------------------------------------------+
@@ -522,10 +523,10 @@ start for the reasons below.
 | Posted writes        | The queue is empty, Bus Master Enable is clear, or the next block's data   |
 |                      | is not all in the crossing FIFO                                            |
 +----------------------+----------------------------------------------------------------------------+
-| Read requests        | The queue is empty, Bus Master Enable is clear, the head's relaxed-order   |
-|                      | bit is clear and a posted write queued before it has not completed, no     |
-|                      | PCI-X tag is free, Maximum Outstanding Split Transactions is reached, or   |
-|                      | the failure of an earlier read is still being reported to the core         |
+| Read requests        | The queue is empty, Bus Master Enable is clear, a posted write queued      |
+|                      | before the head has not completed, no PCI-X tag is free, Maximum           |
+|                      | Outstanding Split Transactions is reached, or the failure of an earlier    |
+|                      | read is still being reported to the core                                   |
 +----------------------+----------------------------------------------------------------------------+
 | Split completions    | The queue is empty, the head's relaxed-order bit is clear and a posted     |
 |                      | write queued before it has not completed, or the next block's data is not  |
@@ -533,13 +534,13 @@ start for the reasons below.
 |                      | start                                                                      |
 +----------------------+----------------------------------------------------------------------------+
 
-Posted writes go in their own order. A read request or a split completion whose relaxed-order bit is clear
-waits until every posted write queued before it has completed on the bus. A posted write counts as
-completed once all of its words have gone out on the bus or been discarded, so one that ended in master
-abort or Target-Abort, or that is dropped because Bus Master Enable is clear, counts when its remaining
-words have been discarded. A device write that the core drops before it reaches the crossing FIFO was never
-queued before the read and is not waited for. The relaxed-order bit of a split completion is the RO bit of
-the host's read request (its attribute phase), and that of a read request is the RO bit of the device's MRd.
+Posted writes go in their own order. A read request waits until every posted write queued before it has
+completed on the bus, whatever its relaxed-order bit, and so does a split completion whose relaxed-order bit
+is clear. A posted write counts as completed once all of its words have gone out on the bus or been discarded,
+so one that ended in master abort or Target-Abort, or that is dropped because Bus Master Enable is clear,
+counts when its remaining words have been discarded. A device write that the core drops before it reaches the
+crossing FIFO was never queued before the read and is not waited for. The relaxed-order bit of a split
+completion is the RO bit of the host's read request (its attribute phase).
 
 Transactions with data (Memory Write Block, Memory Write and Split Completion) end at the next ADB. The
 bridge issues one transaction per 128-byte-aligned block and starts it only when all of its data is in the
@@ -604,9 +605,8 @@ for host reads still go out.
 The outcome of an error on a transaction that the bridge initiated is listed below. Immediate data on a
 read, or a Split Response to a write, is treated as Target-Abort. Status bit 29 (received master abort) is
 set on every master abort of a bridge transaction and Status bit 28 (received target abort) on every
-Target-Abort, these two cases included. A read that sees immediate data in clock t ends in clock t+2 as
-after any other response (section 3.8), so the data phases that complete in clocks t and t+1 are taken
-and discarded.
+Target-Abort, these two cases included. A read that sees immediate data ends as after any other response
+(section 3.8), and the data phases that complete before its end are taken and discarded.
 
 +----------------------------------------+----------------------------------------------------------+
 | Event                                  | Outcome                                                  |

@@ -2526,6 +2526,188 @@ module gorse_tb;
   endtask
 
   // ==========================================================================
+  // Bus record for clock-by-clock checks
+  // ==========================================================================
+  typedef struct {
+    bit        frame;
+    bit        irdy;
+    bit        devsel;
+    bit        trdy;
+    bit        stop;
+    bit [3:0]  cbe;
+    bit [31:0] ad;
+  } bus_clock_t;
+
+  bit         bus_recording = 0;
+  bus_clock_t bus_record[$];
+
+  // signals as asserted, sampled at the edge that ends each clock
+  always @(posedge pcix_clk)
+    if (bus_recording)
+      bus_record.push_back('{frame:  pcix_frame_n === 1'b0,
+                             irdy:   pcix_irdy_n === 1'b0,
+                             devsel: pcix_devsel_n === 1'b0,
+                             trdy:   pcix_trdy_n === 1'b0,
+                             stop:   pcix_stop_n === 1'b0,
+                             cbe:    pcix_cbe_n,
+                             ad:     pcix_ad});
+
+  task automatic start_record();
+    bus_record.delete();
+    bus_recording = 1;
+  endtask
+
+  // Address phases of bridge transactions with this command. A split
+  // completion is the bridge's when it is addressed to the host, and a
+  // memory command when it is addressed outside BAR0.
+  function automatic void bridge_starts(bit [3:0] command, ref int found[$]);
+    found.delete();
+    for (int i = 1; i < bus_record.size(); i++)
+      if (bus_record[i].frame && !bus_record[i - 1].frame && bus_record[i].cbe == command &&
+          (command == PX_SPLIT ? bus_record[i].ad[23:8] == {HOST_BUS, HOST_DEV, 3'b000}
+                               : !sb.rm.in_bar0(bus_record[i].ad)))
+        found.push_back(i);
+  endfunction
+
+  function automatic string bus_trace(int start, int clocks);
+    string s = "";
+    for (int k = 0; k < clocks && start + k < bus_record.size(); k++) begin
+      bus_clock_t b = bus_record[start + k];
+      s = {s, $sformatf(" %0d:%s%s%s%s%s", k, b.frame ? "F" : "-", b.irdy ? "I" : "-", b.devsel ? "D" : "-",
+                        b.trdy ? "T" : "-", b.stop ? "S" : "-")};
+    end
+    return s;
+  endfunction
+
+  // Clocks of one bridge transaction counted from its address phase. The
+  // last data phase is the one that completes the intended phases or the
+  // first Disconnect, Retry, Split Response or Target-Abort, or clock 6
+  // when no DEVSEL# came. FRAME# must be deasserted in it when all the
+  // intended phases are done, and IRDY# must be asserted from clock 3 to it
+  // and deasserted in the clock after it.
+  task automatic check_bus_ending(int start, int phases, string what);
+    int done    = 0;
+    int last    = -1;
+    bit claimed = 0;
+    note($sformatf("%s:%s", what, bus_trace(start, 10)));
+    for (int k = 0; k < 3; k++)
+      check(bus_record[start + k].frame && !bus_record[start + k].irdy,
+            $sformatf("%s: FRAME# or IRDY# wrong in clock %0d", what, k));
+    for (int k = 3; k < 12 && start + k < bus_record.size(); k++) begin
+      bus_clock_t b = bus_record[start + k];
+      claimed = claimed || b.devsel || bus_record[start + k - 1].devsel;
+      if (b.devsel && b.trdy && b.irdy)
+        done++;
+      if (done == phases || b.stop || (b.trdy && !b.devsel) || (k == 6 && !claimed)) begin
+        last = k;
+        break;
+      end
+    end
+    if (last < 0 || start + last + 1 >= bus_record.size()) begin
+      fail($sformatf("%s: no last data phase found in the record", what));
+      return;
+    end
+    for (int k = 3; k <= last; k++)
+      check(bus_record[start + k].irdy, $sformatf("%s: IRDY# deasserted in clock %0d, before the end in clock %0d",
+                                                  what, k, last));
+    if (done == phases)
+      check(!bus_record[start + last].frame && (phases == 1 || bus_record[start + last - 1].frame),
+            $sformatf("%s: FRAME# not deasserted in clock %0d, the last of %0d data phases", what, last, phases));
+    check(!bus_record[start + last + 1].irdy,
+          $sformatf("%s: IRDY# still asserted in clock %0d, after the last data phase in clock %0d", what, last + 1,
+                    last));
+    check(!bus_record[start + last + 1].frame,
+          $sformatf("%s: FRAME# asserted in clock %0d, after the last data phase in clock %0d", what, last + 1, last));
+  endtask
+
+  // Ends the record and checks the ending of each bridge transaction with
+  // this command.
+  task automatic check_recorded(bit [3:0] command, int count, int phases, string what);
+    int found[$];
+    bus_recording = 0;
+    bridge_starts(command, found);
+    check(found.size() == count, $sformatf("%s: %0d bridge transactions, expected %0d", what, found.size(), count));
+    foreach (found[i])
+      check_bus_ending(found[i], phases, $sformatf("%s (%0d)", what, i));
+  endtask
+
+  // ==========================================================================
+  // Test: IRDY# after the last data phase
+  // ==========================================================================
+  task automatic test_irdy_single();
+    byte unsigned d[$];
+    int           tg;
+
+    power_on();
+    configure();
+    u_host.decode_min = 3;
+    u_host.decode_max = 3;
+
+    note("irdy_single: device writes of one, two and three DWORDs");
+    start_record();
+    make_bytes(4, 8'h71, d);
+    u_link.write_bytes(HOST_DMA + 32'h0100, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 1, "device write of 4 bytes");
+
+    start_record();
+    u_link.write_dwords(HOST_DMA + 32'h0110, '{32'h7172_7374}, 4'b0101, 4'h0);
+    drain();
+    check_recorded(PX_MWR, 1, 1, "device Memory Write of one DWORD");
+
+    start_record();
+    make_bytes(8, 8'h72, d);
+    u_link.write_bytes(HOST_DMA + 32'h0120, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 2, 1, "device write of 8 bytes");
+
+    start_record();
+    make_bytes(12, 8'h73, d);
+    u_link.write_bytes(HOST_DMA + 32'h0140, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 3, "device write of 12 bytes");
+
+    note("irdy_single: split completions and an error message");
+    start_record();
+    u_host.read_block(bar(32'h0200), 4, tg);
+    drain();
+    check_recorded(PX_SPLIT, 1, 1, "split completion of one DWORD");
+
+    start_record();
+    u_host.read_block(bar(32'h0210), 8, tg);
+    drain();
+    check_recorded(PX_SPLIT, 2, 1, "split completion of two DWORDs");
+
+    start_record();
+    u_link.cpl_status_next = 1;
+    u_host.read_block(bar(32'h0300), 64, tg);
+    check(u_host.seq_final[tg].error && u_host.seq_final[tg].message == SCM_COMPLETER_ERROR,
+          "host read answered with UR did not end with a completer error message");
+    drain();
+    check_recorded(PX_SPLIT, 1, 1, "error message");
+
+    note("irdy_single: device read of one DWORD, answered with Split Response");
+    start_record();
+    tg = u_link.read_dword(HOST_DMA + 32'h0100, 4'b1001);
+    u_link.wait_dev_read(tg);
+    drain();
+    check_recorded(PX_MRD_DWORD, 1, 1, "Memory Read DWORD");
+
+    // TRDY# in clock 3 or 5
+    note("irdy_single: device writes of one DWORD with initial wait states");
+    u_host.wait_max = 2;
+    start_record();
+    for (int i = 0; i < 6; i++) begin
+      make_bytes(4, 8'h74 + i, d);
+      u_link.write_bytes(HOST_DMA + 32'h0180 + i * 16, d);
+    end
+    drain();
+    check_recorded(PX_MWR_BLOCK, 6, 1, "device write of 4 bytes after wait states");
+    u_host.wait_max = 0;
+    finish_test();
+  endtask
+
+  // ==========================================================================
   // Test: credits returned after a link restart
   // ==========================================================================
   task automatic restart_link(realtime width);
@@ -2654,6 +2836,213 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Test: Target-Abort on the last data phase
+  // ==========================================================================
+  task automatic test_abort_last_phase();
+    byte unsigned d[$];
+    bit [31:0]    v;
+    int           found[$];
+    int           tg;
+
+    power_on();
+    configure();
+    u_host.decode_min = 3;
+    u_host.decode_max = 3;
+
+    note("abort_last_phase: device write of three DWORDs, Target-Abort in clock 5");
+    start_record();
+    u_host.abort_phase = 2;
+    make_bytes(12, 8'h81, d);
+    u_link.write_bytes(HOST_DMA + 32'h0040, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 3, "device write target-aborted on its third data phase");
+    cfg_rd(CFG_CMD_STATUS, v);
+    check(v[28], $sformatf("Received Target Abort not set after a write target-aborted on its last data phase (%h)", v));
+    cfg_wr(CFG_CMD_STATUS, 32'h1000_0000, 4'b1000);
+
+    note("abort_last_phase: split completion of three DWORDs, Target-Abort in clock 5");
+    start_record();
+    u_host.abort_phase = 2;
+    tg = u_host.read_block_nb(bar(32'h0040), 12);
+    #10us;
+    check(!u_host.seq_done.exists(tg), "host read completed after its split completion was target-aborted");
+    if (!u_host.seq_done.exists(tg)) begin
+      u_host.seqs.delete(tg);
+      sb.host_reads.delete(tg);
+    end
+    drain();
+    check_recorded(PX_SPLIT, 1, 3, "split completion target-aborted on its third data phase");
+    cfg_rd(CFG_PCIX_STATUS, v);
+    check(v[18], $sformatf("Split Completion Discarded not set after Target-Abort on the last data phase (%h)", v));
+    cfg_wr(CFG_PCIX_STATUS, 32'h0004_0000, 4'b0100);
+    cfg_rd(CFG_CMD_STATUS, v);
+    check(v[28], $sformatf("Received Target Abort not set after a split completion target-aborted (%h)", v));
+    cfg_wr(CFG_CMD_STATUS, 32'h1000_0000, 4'b1000);
+
+    note("abort_last_phase: one-phase transactions target-aborted, not claimed and retried");
+    start_record();
+    make_bytes(4, 8'h82, d);
+    u_link.write_bytes(HOST_ABORT_LO + 32'h0100, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 1, "device write of 4 bytes target-aborted");
+    cfg_rd(CFG_CMD_STATUS, v);
+    check(v[28] && !v[29], $sformatf("Status %h after a one-phase write was target-aborted, expected bit 28", v));
+    cfg_wr(CFG_CMD_STATUS, 32'h3000_0000, 4'b1000);
+    start_record();
+    u_link.write_bytes(HOST_NONE_LO + 32'h0100, d);
+    drain();
+    check_recorded(PX_MWR_BLOCK, 1, 1, "device write of 4 bytes not claimed");
+    cfg_rd(CFG_CMD_STATUS, v);
+    check(v[29] && !v[28], $sformatf("Status %h after a one-phase write was not claimed, expected bit 29", v));
+    cfg_wr(CFG_CMD_STATUS, 32'h3000_0000, 4'b1000);
+    start_record();
+    u_host.split_refusal = 2;
+    tg = u_host.read_block_nb(bar(32'h0080), 4);
+    #10us;
+    check(!u_host.seq_done.exists(tg), "host read completed after its one-phase split completion was target-aborted");
+    if (!u_host.seq_done.exists(tg)) begin
+      u_host.seqs.delete(tg);
+      sb.host_reads.delete(tg);
+    end
+    drain();
+    check_recorded(PX_SPLIT, 1, 1, "split completion of one DWORD target-aborted");
+    cfg_rd(CFG_PCIX_STATUS, v);
+    check(v[18], $sformatf("Split Completion Discarded not set after a one-phase split completion aborted (%h)", v));
+    cfg_wr(CFG_PCIX_STATUS, 32'h0004_0000, 4'b0100);
+    cfg_wr(CFG_CMD_STATUS, 32'h3000_0000, 4'b1000);
+
+    start_record();
+    u_host.retry_writes = 1;
+    make_bytes(4, 8'h84, d);
+    u_link.write_bytes(HOST_DMA + 32'h0300, d);
+    #2us;
+    u_host.retry_writes = 0;
+    drain();
+    bus_recording = 0;
+    bridge_starts(PX_MWR_BLOCK, found);
+    check(found.size() >= 2, $sformatf("device write of 4 bytes went out %0d times with Retry", found.size()));
+    foreach (found[i])
+      check_bus_ending(found[i], 1, $sformatf("device write of 4 bytes retried (%0d)", i));
+
+    // the bridge goes on as before
+    make_bytes(64, 8'h83, d);
+    u_link.write_bytes(HOST_DMA + 32'h0200, d);
+    u_host.read_block(bar(32'h0100), 64, tg);
+    check(!u_host.seq_final[tg].error, "host read after the aborted transactions ended in error");
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: device read with RO set behind a device write
+  // ==========================================================================
+  task automatic test_ro_read_order();
+    byte unsigned d[$];
+    bit [31:0]    addr = HOST_DMA + 32'h0800;
+    bit [31:0]    want;
+    int           found[$];
+    int           tg;
+    tlp           c;
+
+    power_on();
+    configure();
+    u_link.capture_cpls = 1;
+
+    note("ro_read_order: device write, then a read of the same address with RO set");
+    u_host.retry_writes = 1;
+    start_record();
+    make_bytes(64, 8'hA1, d);
+    u_link.write_bytes(addr, d);
+    tg = u_link.read_bytes(addr, 64, 1);
+    #20us;
+    bus_recording = 0;
+    bridge_starts(PX_MRD_BLOCK, found);
+    check(found.size() == 0, $sformatf("device read with RO set issued %0d times while the earlier device write was retried",
+                                       found.size()));
+    u_host.retry_writes = 0;
+
+    // the device gets the data it wrote
+    `WAIT_FOR(u_link.captured_cpls.size() > 0, 50us, "completion of the device read")
+    if (u_link.captured_cpls.size() > 0) begin
+      c = u_link.captured_cpls.pop_front();
+      check(c.status == CS_SC && c.len_dw() == 16, $sformatf("device read with RO set got %s", c.describe()));
+      for (int i = 0; i < c.dws.size() && i < 16; i++) begin
+        want = {d[4 * i], d[4 * i + 1], d[4 * i + 2], d[4 * i + 3]};
+        if (c.dws[i] != want) begin
+          fail($sformatf("device read with RO set returned %h in DWORD %0d, the device wrote %h before it", c.dws[i],
+                         i, want));
+          break;
+        end
+      end
+    end
+    forget_dev_read(tg);
+    u_link.capture_cpls = 0;
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: posted-write count across a core reset
+  // ==========================================================================
+  task automatic test_posted_count_reset();
+    byte unsigned d[$];
+    int           found[$];
+    int           htg;
+    int           dtg;
+
+    power_on();
+    configure();
+    make_bytes(64, 8'h91, d);
+    u_link.write_bytes(HOST_DMA + 32'h0000, d);
+    drain();
+
+    note("posted_count_reset: rst_n for 120 ns during a device write on the bus");
+    make_bytes(512, 8'h92, d);
+    u_link.write_bytes(HOST_DMA + 32'h1000, d);
+    `WAIT_FOR(u_host.tst == u_host.T_RUN && u_host.tcur.cmd == PX_MWR_BLOCK && u_host.tphases >= 2, 20us,
+              "the device write on the bus")
+    rst_n = 0;
+    sb.core_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+
+    // the block on the bus carries zeros from the reset on
+    foreach (sb.up_q[i])
+      if (!sb.up_q[i].done)
+        sb.up_q[i].unchecked = 1;
+    #120ns;
+    rst_n = 1;
+    sb.core_reset(0);
+    u_link.wait_link_up();
+    u_link.cut_allowed = 0;
+    wait_link_ready();
+    drain();
+
+    // a held completion and a device read, both behind a retried write
+    note("posted_count_reset: completion and device read behind a retried device write");
+    u_link.hold_reads = 1;
+    htg = u_host.read_block_nb(bar(32'h2000), 64);
+    `WAIT_FOR(u_link.answers.size() == 1, 20us, "the host read at the device")
+    u_host.retry_writes = 1;
+    start_record();
+    make_bytes(512, 8'h93, d);
+    u_link.write_bytes(HOST_DMA + 32'h3000, d);
+    u_link.wait_sent();
+    #8us;
+    u_link.hold_reads = 0;
+    dtg = u_link.read_bytes(HOST_DMA + 32'h4000, 64);
+    #22us;
+    bus_recording = 0;
+    bridge_starts(PX_SPLIT, found);
+    check(found.size() == 0, "split completion went out while the earlier device write was retried");
+    bridge_starts(PX_MRD_BLOCK, found);
+    check(found.size() == 0, "device read went out while the earlier device write was retried");
+    u_host.retry_writes = 0;
+    u_host.wait_seq(htg);
+    check(!u_host.seq_final[htg].error, "host read after the core reset ended in error");
+    u_link.wait_dev_read(dtg);
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -2676,25 +3065,29 @@ module gorse_tb;
     note($sformatf("test %s, seed %0d, core period %0.2f ns", test_name, seed, period_ns));
     watchdog = limit_for(test_name);
     case (test_name)
-      "transfers":      test_transfers();
-      "workload":       test_workload();
-      "reset_core":     test_reset_core();
-      "reset_pcix":     test_reset_pcix();
-      "reset_link":     test_reset_link();
-      "bist":           test_bist();
-      "bist_fault":     test_bist_fault();
-      "scan_mode":      test_scan_mode();
-      "ordering":       test_ordering();
-      "errors":         test_errors();
-      "random":         test_random();
-      "tag_sessions":   test_tag_sessions();
-      "short_resets":   test_short_resets();
-      "bist_link_up":   test_bist_link_up();
-      "split_length":   test_split_length();
-      "link_held_read": test_link_held_read();
-      "poisoned_tag":   test_poisoned_tag();
+      "transfers":             test_transfers();
+      "workload":              test_workload();
+      "reset_core":            test_reset_core();
+      "reset_pcix":            test_reset_pcix();
+      "reset_link":            test_reset_link();
+      "bist":                  test_bist();
+      "bist_fault":            test_bist_fault();
+      "scan_mode":             test_scan_mode();
+      "ordering":              test_ordering();
+      "errors":                test_errors();
+      "random":                test_random();
+      "tag_sessions":          test_tag_sessions();
+      "short_resets":          test_short_resets();
+      "bist_link_up":          test_bist_link_up();
+      "split_length":          test_split_length();
+      "link_held_read":        test_link_held_read();
+      "poisoned_tag":          test_poisoned_tag();
       "credit_restart_posted": test_credit_restart_posted();
       "credit_restart_np":     test_credit_restart_np();
+      "irdy_single":           test_irdy_single();
+      "abort_last_phase":      test_abort_last_phase();
+      "ro_read_order":         test_ro_read_order();
+      "posted_count_reset":    test_posted_count_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -2705,25 +3098,29 @@ module gorse_tb;
   // Simulated time each run may take; about twice what it needs.
   function automatic realtime limit_for(string name);
     case (name)
-      "transfers":      return 1000us;
-      "workload":       return 1300us;
-      "reset_core":     return 300us;
-      "reset_pcix":     return 600us;
-      "reset_link":     return 300us;
-      "bist":           return 400us;
-      "bist_fault":     return 400us;
-      "scan_mode":      return 100us;
-      "ordering":       return 2500us;
-      "errors":         return 2000us;
-      "tag_sessions":   return 300us;
-      "short_resets":   return 300us;
-      "bist_link_up":   return 300us;
-      "split_length":   return 200us;
-      "link_held_read": return 200us;
-      "poisoned_tag":   return 100us;
+      "transfers":             return 1000us;
+      "workload":              return 1300us;
+      "reset_core":            return 300us;
+      "reset_pcix":            return 600us;
+      "reset_link":            return 300us;
+      "bist":                  return 400us;
+      "bist_fault":            return 400us;
+      "scan_mode":             return 100us;
+      "ordering":              return 2500us;
+      "errors":                return 2000us;
+      "tag_sessions":          return 300us;
+      "short_resets":          return 300us;
+      "bist_link_up":          return 300us;
+      "split_length":          return 200us;
+      "link_held_read":        return 200us;
+      "poisoned_tag":          return 100us;
       "credit_restart_posted": return 300us;
       "credit_restart_np":     return 300us;
-      default:          return 1000us;
+      "irdy_single":           return 120us;
+      "abort_last_phase":      return 120us;
+      "ro_read_order":         return 80us;
+      "posted_count_reset":    return 150us;
+      default:                 return 1000us;
     endcase
   endfunction
 
