@@ -2426,6 +2426,80 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Test: core reset in the data phases of a host transaction
+  // ==========================================================================
+  // Asserts rst_n for 120 ns in the given clock of a host transaction with
+  // the command given, once the bridge has taken data phases of it.
+  task automatic core_reset_in_data(bit [3:0] cmd, int clock, string what);
+    bit    hit = 0;
+    px_txn caught;
+
+    while (!hit) begin
+      @(posedge pcix_clk);
+      #1ns;
+      if (u_host.ist == u_host.I_RUN && u_host.icur.cmd == cmd && u_host.iclk == 0) begin
+        caught = u_host.icur;
+        repeat (clock) @(posedge pcix_clk);
+        #3ns;
+        hit = u_host.ist == u_host.I_RUN && u_host.icur == caught && u_host.iphases > 0;
+      end
+    end
+
+    note($sformatf("core_reset_data: rst_n for 120 ns in clock %0d of the %s, %0d data phases in", clock, what,
+                   u_host.iphases));
+    rst_n = 0;
+    sb.core_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    #120ns;
+    rst_n = 1;
+    sb.core_reset(0);
+    `WAIT_FOR(u_host.icur != caught || u_host.ist != u_host.I_RUN, 20us, $sformatf("the end of the %s", what))
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+  endtask
+
+  // After the reset the bridge must take a host write and complete a device
+  // read, whose split completion carries data.
+  task automatic served_after_core_reset(bit [31:0] offset, string after);
+    byte unsigned d[$];
+    int           id;
+    int           tg;
+
+    make_bytes(256, offset[15:8], d);
+    id = u_host.write_block_nb(bar(offset), d);
+    `WAIT_FOR(u_host.op_done.exists(id), 50us, $sformatf("the host Memory Write Block after %s", after))
+    tg = u_link.read_bytes(HOST_DMA + offset, 128);
+    `WAIT_FOR(u_link.dev_read_done.exists(tg), 50us, $sformatf("the device read after %s", after))
+    if (u_link.dev_read_done.exists(tg))
+      check(u_link.dev_read_final[tg].status == CS_SC, $sformatf("device read after %s failed", after));
+  endtask
+
+  task automatic test_core_reset_data();
+    byte unsigned d[$];
+    int           tg;
+    int           id;
+
+    power_on();
+    configure();
+
+    // split completion of 74 DWORDs
+    tg = u_link.read_bytes(HOST_DMA + 32'h3000, 296);
+    core_reset_in_data(PX_SPLIT, 6, "host Split Completion");
+    served_after_core_reset(32'h4000, "a core reset in a Split Completion");
+
+    // Memory Write Block of 500 bytes, lost with the core reset
+    make_bytes(500, 8'h72, d);
+    id = u_host.write_block_nb(bar(32'h6000), d);
+    core_reset_in_data(PX_MWR_BLOCK, 10, "host Memory Write Block");
+    u_host.wait_op(id);
+    sb.mark_in_flight_optional(1, 0);
+    served_after_core_reset(32'h7000, "a core reset in a Memory Write Block");
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -2464,6 +2538,7 @@ module gorse_tb;
       "bist_link_up":   test_bist_link_up();
       "split_length":   test_split_length();
       "link_held_read": test_link_held_read();
+      "core_reset_data": test_core_reset_data();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -2489,6 +2564,7 @@ module gorse_tb;
       "bist_link_up":   return 300us;
       "split_length":   return 200us;
       "link_held_read": return 200us;
+      "core_reset_data": return 300us;
       default:          return 1000us;
     endcase
   endfunction
