@@ -38,7 +38,9 @@ coverage:
 # Proof that the BIST collar's fail flag needs no reset (the mutants check's
 # surviving mutant of rtl/sram_bank.sv), with the collar copied unchanged as
 # the proof's own control, and a collar whose flag a BIST start never clears
-# as its bad input, which must fail it
+# as its bad input, which must fail it. Proof that a read of BRIDGE_STATUS
+# shows BIST done only with the result the engine held, with a status copy
+# that waits for two edges instead of three as its bad input
 formal:
 	@status=0; \
 	scripts/prove_bist_fail.sh none build/formal/none || status=1; \
@@ -46,6 +48,10 @@ formal:
 	if scripts/prove_bist_fail.sh no_clear build/formal/no_clear; then \
 	    echo "formal case no_clear: not stopped by the proof"; status=1; \
 	else echo "formal case no_clear: stopped by the proof, as it must be"; fi; \
+	scripts/prove_bist_status.sh none build/formal/status_none || status=1; \
+	if scripts/prove_bist_status.sh two_edges build/formal/status_two_edges; then \
+	    echo "formal case two_edges: not stopped by the proof"; status=1; \
+	else echo "formal case two_edges: stopped by the proof, as it must be"; fi; \
 	exit $$status
 
 # Four-state reset check of the synthesized netlist

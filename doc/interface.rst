@@ -753,12 +753,18 @@ bit has no effect.
 
 Values that live in the core (``BRIDGE_STATUS``, ``DISCARD_COUNT``, ``ERROR_COUNT`` and Interrupt Status)
 cross into the PCI-X domain as synchronized bits or Gray-coded counters, each bit through a two-stage
-synchronizer. A configuration read takes its data at the rising edge of ``pcix_clk`` that begins clock 2
-of the read. It shows a status change that the core made at least one ``core_clk`` cycle plus three
-``pcix_clk`` cycles before that edge, and a counter step at least two ``core_clk`` cycles plus three
-``pcix_clk`` cycles before it (about 77 ns at the nominal clocks). Each further event that waits behind it
-in the same counter adds one ``core_clk`` cycle (section 4.5). A read inside that window shows either the
-old or the new value.
+synchronizer, so bits that the core changes in one cycle can arrive one ``pcix_clk`` cycle apart.
+``BRIDGE_STATUS`` bits [5:1] and [27:16] are therefore read from a copy that takes the synchronized bits
+only when all of them have held one value at three consecutive rising edges of ``pcix_clk``. A
+configuration read takes its data at the rising edge of ``pcix_clk`` that begins clock 2 of the read. It
+shows a change of link up or Interrupt Status that the core made at least one ``core_clk`` cycle plus
+three ``pcix_clk`` cycles before that edge, a change of the other ``BRIDGE_STATUS`` bits made at least one
+``core_clk`` cycle plus six ``pcix_clk`` cycles before it, and a counter step at least two ``core_clk``
+cycles plus three ``pcix_clk`` cycles before it (about 77 ns at the nominal clocks). Each further event
+that waits behind it in the same counter adds one ``core_clk`` cycle (section 4.5), and a further change of
+those ``BRIDGE_STATUS`` bits within the six cycles starts their wait again. A read inside that window
+shows either the old or the new value, and for ``BRIDGE_STATUS`` bits [5:1] and [27:16] the old or the new
+value of all of them together.
 
 4.2 Command and Status
 ----------------------
@@ -1659,8 +1665,8 @@ until the next start or a core reset. A core reset clears BRIDGE_STATUS bits [5:
 ---------------------
 
 A configuration read shows the answer to a start (BIST busy, or BIST refused) when its clock 2 begins at
-least four ``pcix_clk`` cycles plus six ``core_clk`` cycles after the data phase of the write, about
-0.13 us at the nominal clocks. An earlier read can still show BIST done of the previous run, or BIST
+least seven ``pcix_clk`` cycles plus six ``core_clk`` cycles after the data phase of the write, about
+0.19 us at the nominal clocks. An earlier read can still show BIST done of the previous run, or BIST
 refused of the previous request. ``pcix_if`` keeps the request until it sees BIST busy, the core go down,
 or, after a holdoff of seven ``pcix_clk`` cycles, BIST refused. A write of ``BIST_START`` while the request
 is kept starts nothing and restarts the holdoff, and one while BIST busy is seen is ignored.

@@ -449,9 +449,12 @@ counters cross Gray-coded.
 ``bist_req`` is a level, and the core evaluates a request at each of its rising edges. ``pcix_if`` clears
 it when the core goes down or ``bist_busy`` is seen, and when ``bist_refused`` is seen after a holdoff of
 seven PCI-X clocks. The holdoff is needed because ``bist_refused`` of the previous request stays set until
-the core has seen the new one. ``bist_fail`` is stable while ``bist_done`` is set. ``core_up`` shows the
-core reset only, BIST shows in ``bist_busy``, and core ready in ``BRIDGE_STATUS`` is ``core_up`` and not
-``bist_busy``. The core follows ``gen_gray`` while the link is down and holds its generation while the link
+the core has seen the new one. ``bist_pass`` and ``bist_fail`` change only in a cycle in which
+``bist_done`` changes, and are stable while it is set. ``core_up`` shows the core reset only, BIST shows in
+``bist_busy``, and core ready in ``BRIDGE_STATUS`` is ``core_up`` and not ``bist_busy``. ``pcix_config``
+shows ``core_up``, ``bist_busy``, ``bist_done``, ``bist_pass``, ``bist_refused`` and ``bist_fail`` from a
+copy that takes them once all of them have held one value at three consecutive ``pcix_clk`` edges, because
+bits that the core changes in one cycle can pass their synchronizers one edge apart. The core follows ``gen_gray`` while the link is down and holds its generation while the link
 is up. Every word of the ``lnk_rx`` FIFO carries the kind and flags of its packet.
 
 7.3 Resets

@@ -301,6 +301,46 @@ module pcix_config
   end
 
   // ==========================================================================
+  // Core status as read
+  // ==========================================================================
+  // Each status bit has its own synchronizer, so bits that the core changes
+  // together can arrive a clock apart. BRIDGE_STATUS takes them only once all
+  // of them have held one value at three rising edges in a row, so that a
+  // read never mixes bits of two core states. Link up stands alone and is
+  // read directly.
+  localparam int HELD_BITS = 17;
+
+  logic [HELD_BITS-1:0] status_now;
+  logic [HELD_BITS-1:0] status_last;
+  logic [HELD_BITS-1:0] status_held;
+  logic                 status_steady;
+
+  assign status_now = {bist_fail, bist_refused, bist_pass, bist_done, bist_busy, core_up};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_last   <= '0;
+      status_steady <= 1'b0;
+      status_held   <= '0;
+    end else begin
+      status_last   <= status_now;
+      status_steady <= status_now == status_last;
+      if (status_steady && status_now == status_last) begin
+        status_held <= status_now;
+      end
+    end
+  end
+
+  logic        held_core_up;
+  logic        held_busy;
+  logic        held_done;
+  logic        held_pass;
+  logic        held_refused;
+  logic [11:0] held_fail;
+
+  assign {held_fail, held_refused, held_pass, held_done, held_busy, held_core_up} = status_held;
+
+  // ==========================================================================
   // Read mux
   // ==========================================================================
   function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
@@ -316,7 +356,7 @@ module pcix_config
   logic [15:0] status_word;
   logic        core_ready;
 
-  assign core_ready = core_up & ~bist_busy;
+  assign core_ready = held_core_up & ~held_busy;
 
   always_comb begin
     command_word     = 16'd0;
@@ -352,8 +392,8 @@ module pcix_config
                                        unexpected_completion, completion_discarded, 2'd0,
                                        bus_number, device_number, 3'd0};
       REG_BRIDGE_CONTROL: read_data = {31'd0, link_disable};
-      REG_BRIDGE_STATUS:  read_data = {4'd0, bist_fail, 10'd0, bist_refused, bist_pass, bist_done,
-                                       bist_busy, core_ready, link_up};
+      REG_BRIDGE_STATUS:  read_data = {4'd0, held_fail, 10'd0, held_refused, held_pass, held_done,
+                                       held_busy, core_ready, link_up};
       REG_DOWN_XLAT:      read_data = {down_xlat, 24'd0};
       REG_DISCARD_COUNT:  read_data = {gray_to_binary(discard_device_gray), gray_to_binary(discard_host_gray)};
       REG_ERROR_COUNT:    read_data = {16'd0, gray_to_binary(error_gray)};
