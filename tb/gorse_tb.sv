@@ -2435,14 +2435,19 @@ module gorse_tb;
     bit    hit = 0;
     px_txn caught;
 
+    // The host may start it in the clock of the request, so its clock count
+    // is followed rather than its address phase.
     while (!hit) begin
       @(posedge pcix_clk);
       #1ns;
-      if (u_host.ist == u_host.I_RUN && u_host.icur.cmd == cmd && u_host.iclk == 0) begin
+      if (u_host.ist == u_host.I_RUN && u_host.icur.cmd == cmd && u_host.iclk <= clock) begin
         caught = u_host.icur;
-        repeat (clock) @(posedge pcix_clk);
-        #3ns;
-        hit = u_host.ist == u_host.I_RUN && u_host.icur == caught && u_host.iphases > 0;
+        while (u_host.ist == u_host.I_RUN && u_host.icur == caught && u_host.iclk < clock) begin
+          @(posedge pcix_clk);
+          #1ns;
+        end
+        #2ns;
+        hit = u_host.ist == u_host.I_RUN && u_host.icur == caught && u_host.iclk == clock && u_host.iphases > 0;
       end
     end
 
@@ -2467,10 +2472,14 @@ module gorse_tb;
     byte unsigned d[$];
     int           id;
     int           tg;
+    int unsigned  retries0 = u_host.retries_taken;
 
     make_bytes(256, offset[15:8], d);
     id = u_host.write_block_nb(bar(offset), d);
     `WAIT_FOR(u_host.op_done.exists(id), 50us, $sformatf("the host Memory Write Block after %s", after))
+    check(u_host.retries_taken == retries0,
+          $sformatf("host Memory Write Block retried %0d times after %s with the core ready",
+                    u_host.retries_taken - retries0, after));
     tg = u_link.read_bytes(HOST_DMA + offset, 128);
     `WAIT_FOR(u_link.dev_read_done.exists(tg), 50us, $sformatf("the device read after %s", after))
     if (u_link.dev_read_done.exists(tg))
@@ -2479,14 +2488,13 @@ module gorse_tb;
 
   task automatic test_core_reset_data();
     byte unsigned d[$];
-    int           tg;
     int           id;
 
     power_on();
     configure();
 
     // split completion of 74 DWORDs
-    tg = u_link.read_bytes(HOST_DMA + 32'h3000, 296);
+    void'(u_link.read_bytes(HOST_DMA + 32'h3000, 296));
     core_reset_in_data(PX_SPLIT, 6, "host Split Completion");
     served_after_core_reset(32'h4000, "a core reset in a Split Completion");
 
