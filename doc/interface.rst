@@ -1572,7 +1572,8 @@ No port accepts a transfer while the logic behind it is in reset, as listed belo
 |                    | runs to its end with TRDY# asserted and no Disconnect. Its data phases     |
 |                    | sampled from the second rising edge of ``pcix_clk`` after ``rst_n`` is     |
 |                    | asserted (the third when the assertion falls within the setup window of    |
-|                    | the first) are discarded. The link is held in reset with the core          |
+|                    | the first) are discarded up to the end of the transaction, also after the  |
+|                    | core has left reset. The link is held in reset with the core               |
 +--------------------+----------------------------------------------------------------------------+
 | Link               | ``lnk_tx_frame`` is 0 and nothing is received. Host transfers for the      |
 |                    | device meet the outcomes of section 5.4                                    |

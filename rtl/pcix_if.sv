@@ -420,6 +420,7 @@ module pcix_if
     .config_bus                   (config_bus),
     .config_device                (config_device),
     .config_read_data             (config_read_data),
+    .core_up                      (core_up_s),
     .core_ready                   (core_ready),
     .posted_slot_free             (posted_slot_free),
     .posted_taken                 (posted_taken),

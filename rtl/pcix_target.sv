@@ -49,6 +49,7 @@ module pcix_target
   input  logic [31:0]           config_read_data,
 
   // admission
+  input  logic                  core_up,
   input  logic                  core_ready,
   input  logic                  posted_slot_free,
   output logic                  posted_taken,
@@ -185,6 +186,14 @@ module pcix_target
 
   assign moved      = phase_before && irdy_q;
   assign moved_last = moved && (last_before || !frame_q);
+
+  // A core reset clears the header of the transaction on the bus. The rest
+  // of its data is dropped, also once the FIFOs are back, because words
+  // without their header would stay in p2c_data and block it.
+  logic core_lost;
+  logic discard;
+
+  assign discard = core_lost || !core_up;
 
   // ==========================================================================
   // Decisions
@@ -344,7 +353,7 @@ module pcix_target
     endcase
 
     // Memory Write header waits for its data phase and its enables.
-    if (state == T_END && moved && sink == SINK_WRITE_DWORD) begin
+    if (state == T_END && moved && sink == SINK_WRITE_DWORD && !discard) begin
       hdr_push          = 1'b1;
       posted_taken      = 1'b1;
       header.kind       = P2C_MWR;
@@ -360,7 +369,7 @@ module pcix_target
       config_write = 1'b1;
     end
 
-    if (moved && (sink == SINK_POSTED || sink == SINK_COMPLETION || sink == SINK_WRITE_DWORD)) begin
+    if (moved && !discard && (sink == SINK_POSTED || sink == SINK_COMPLETION || sink == SINK_WRITE_DWORD)) begin
       data_push = data_ready;
     end
   end
@@ -392,6 +401,7 @@ module pcix_target
       disconnect   <= 1'b0;
       phase_before <= 1'b0;
       last_before  <= 1'b0;
+      core_lost    <= 1'b0;
     end else begin
       state        <= next_state;
       sink         <= next_sink;
@@ -399,6 +409,7 @@ module pcix_target
       disconnect   <= next_disconnect;
       phase_before <= !devsel_n_out && !trdy_n_out;
       last_before  <= !devsel_n_out && !trdy_n_out && remaining == 11'd0;
+      core_lost    <= state == T_DATA && discard;
     end
   end
 

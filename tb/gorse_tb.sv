@@ -2572,7 +2572,7 @@ module gorse_tb;
       "bist_link_up":   return 300us;
       "split_length":   return 200us;
       "link_held_read": return 200us;
-      "core_reset_data": return 300us;
+      "core_reset_data": return 60us;
       default:          return 1000us;
     endcase
   endfunction
