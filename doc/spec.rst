@@ -454,8 +454,9 @@ the core has seen the new one. ``bist_pass`` and ``bist_fail`` change only in a 
 ``bist_busy``, and core ready in ``BRIDGE_STATUS`` is ``core_up`` and not ``bist_busy``. ``pcix_config``
 shows ``core_up``, ``bist_busy``, ``bist_done``, ``bist_pass``, ``bist_refused`` and ``bist_fail`` from a
 copy that takes them once all of them have held one value at three consecutive ``pcix_clk`` edges, because
-bits that the core changes in one cycle can pass their synchronizers one edge apart. The core follows ``gen_gray`` while the link is down and holds its generation while the link
-is up. Every word of the ``lnk_rx`` FIFO carries the kind and flags of its packet.
+bits that the core changes in one cycle can pass their synchronizers one edge apart. The core follows
+``gen_gray`` while the link is down and holds its generation while the link is up. Every word of the
+``lnk_rx`` FIFO carries the kind and flags of its packet.
 
 7.3 Resets
 ----------
