@@ -240,12 +240,13 @@ module bist_status_check (
 
   // ==========================================================================
   // The claim: a read that shows BIST done shows the pass bit and fail mask
-  // of the result the engine held with done set.
+  // of the result the engine held with done set, and never BIST busy.
   // ==========================================================================
   always_comb begin
     if (core_reset_seen && pcix_reset_seen && read_data[3]) begin
       assert (read_data[4] == result_pass);
       assert (read_data[27:16] == result_fail);
+      assert (!read_data[2]);
     end
   end
 
