@@ -2427,6 +2427,88 @@ module gorse_tb;
   endtask
 
   // ==========================================================================
+  // Test: core reset in the data phases of a host transaction
+  // ==========================================================================
+  // Asserts rst_n for 120 ns in the given clock of a host transaction with
+  // the command given, once the bridge has taken data phases of it.
+  task automatic core_reset_in_data(bit [3:0] cmd, int clock, string what);
+    bit    hit = 0;
+    px_txn caught;
+
+    // The host may start it in the clock of the request, so its clock count
+    // is followed rather than its address phase.
+    while (!hit) begin
+      @(posedge pcix_clk);
+      #1ns;
+      if (u_host.ist == u_host.I_RUN && u_host.icur.cmd == cmd && u_host.iclk <= clock) begin
+        caught = u_host.icur;
+        while (u_host.ist == u_host.I_RUN && u_host.icur == caught && u_host.iclk < clock) begin
+          @(posedge pcix_clk);
+          #1ns;
+        end
+        #2ns;
+        hit = u_host.ist == u_host.I_RUN && u_host.icur == caught && u_host.iclk == clock && u_host.iphases > 0;
+      end
+    end
+
+    note($sformatf("core_reset_data: rst_n for 120 ns in clock %0d of the %s, %0d data phases in", clock, what,
+                   u_host.iphases));
+    rst_n = 0;
+    sb.core_reset(1);
+    u_link.link_lost();
+    u_link.cut_allowed = 1;
+    #120ns;
+    rst_n = 1;
+    sb.core_reset(0);
+    `WAIT_FOR(u_host.icur != caught || u_host.ist != u_host.I_RUN, 20us, $sformatf("the end of the %s", what))
+    u_link.wait_link_up();
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+  endtask
+
+  // After the reset the bridge must take a host write and complete a device
+  // read, whose split completion carries data.
+  task automatic served_after_core_reset(bit [31:0] offset, string after);
+    byte unsigned d[$];
+    int           id;
+    int           tg;
+    int unsigned  retries0 = u_host.retries_taken;
+
+    make_bytes(256, offset[15:8], d);
+    id = u_host.write_block_nb(bar(offset), d);
+    `WAIT_FOR(u_host.op_done.exists(id), 50us, $sformatf("the host Memory Write Block after %s", after))
+    check(u_host.retries_taken == retries0,
+          $sformatf("host Memory Write Block retried %0d times after %s with the core ready",
+                    u_host.retries_taken - retries0, after));
+    tg = u_link.read_bytes(HOST_DMA + offset, 128);
+    `WAIT_FOR(u_link.dev_read_done.exists(tg), 50us, $sformatf("the device read after %s", after))
+    if (u_link.dev_read_done.exists(tg))
+      check(u_link.dev_read_final[tg].status == CS_SC, $sformatf("device read after %s failed", after));
+  endtask
+
+  task automatic test_core_reset_data();
+    byte unsigned d[$];
+    int           id;
+
+    power_on();
+    configure();
+
+    // split completion of 74 DWORDs
+    void'(u_link.read_bytes(HOST_DMA + 32'h3000, 296));
+    core_reset_in_data(PX_SPLIT, 6, "host Split Completion");
+    served_after_core_reset(32'h4000, "a core reset in a Split Completion");
+
+    // Memory Write Block of 500 bytes, lost with the core reset
+    make_bytes(500, 8'h72, d);
+    id = u_host.write_block_nb(bar(32'h6000), d);
+    core_reset_in_data(PX_MWR_BLOCK, 10, "host Memory Write Block");
+    u_host.wait_op(id);
+    sb.mark_in_flight_optional(1, 0);
+    served_after_core_reset(32'h7000, "a core reset in a Memory Write Block");
+    finish_test();
+  endtask
+
+  // ==========================================================================
   // Test: failed completions that are not the last of their piece
   // ==========================================================================
   task automatic held_new_read(input int old_tg, input bit [7:0] old_tag, input bit [31:0] addr,
@@ -3088,6 +3170,7 @@ module gorse_tb;
       "abort_last_phase":      test_abort_last_phase();
       "ro_read_order":         test_ro_read_order();
       "posted_count_reset":    test_posted_count_reset();
+      "core_reset_data":       test_core_reset_data();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -3120,6 +3203,7 @@ module gorse_tb;
       "abort_last_phase":      return 120us;
       "ro_read_order":         return 80us;
       "posted_count_reset":    return 150us;
+      "core_reset_data":       return 60us;
       default:                 return 1000us;
     endcase
   endfunction
