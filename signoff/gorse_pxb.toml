@@ -45,13 +45,16 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_b
 
 # ---------------------------------------------------------------- bench
 # Memory BIST against an injected bank fault, the link pads under test mode,
-# and directed cases of resets, BIST and split completions
+# and directed cases of resets, BIST, split completions, failed completions,
+# credits after a link restart and the initiator's bus phases
 [[extra_bench]]
 top      = "gorse_tb"
 files    = ["tb/tb_pkg.sv", "tb/ref_model.sv", "tb/scoreboard.sv", "tb/pcix_host.sv",
             "tb/link_companion.sv", "tb/gorse_tb.sv"]
 plusargs = ["+test=bist_fault", "+test=scan_mode", "+test=tag_sessions", "+test=short_resets",
-            "+test=bist_link_up", "+test=split_length", "+test=link_held_read"]
+            "+test=bist_link_up", "+test=split_length", "+test=link_held_read", "+test=core_reset_data",
+            "+test=poisoned_tag", "+test=credit_restart_posted", "+test=credit_restart_np",
+            "+test=irdy_single", "+test=abort_last_phase", "+test=ro_read_order", "+test=posted_count_reset"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -141,7 +144,7 @@ from   = ["u_core.u_cfg_core.link_up", "u_core.u_cfg_core.intx",
           "u_core.u_cfg_core.gen_counter*.count", "u_core.u_cfg_core.disc_host_gray",
           "u_core.u_cfg_core.disc_dev_gray", "u_core.u_cfg_core.err_gray"]
 to     = ["u_core.u_pcix_if.gen_status_sync*", "u_core.u_pcix_if.gen_count_sync*"]
-reason = "status bits are levels, and the BIST fail mask is stable while BIST done is set; the freed-slot, discard and error counts are Gray coded and step at most once per core cycle"
+reason = "status bits are levels, and pcix_config shows the BRIDGE_STATUS bits other than link up only once all of them have held one value at three consecutive pcix_clk edges, while the core changes BIST pass and the fail mask only together with BIST done; the freed-slot, discard and error counts are Gray coded, step at most once per core cycle and reach their first stages within the 6 ns pointer bound"
 
 # Link receive faults
 [[crossing]]
