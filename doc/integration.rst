@@ -215,7 +215,8 @@ cannot refuse a TLP for which it has given credit.
 | 3      | Write ``BRIDGE_CONTROL`` = 0x3 to keep ``LINK_DISABLE`` set and start BIST. Any        |
 |        | configuration write after step 2 is late enough                                        |
 +--------+----------------------------------------------------------------------------------------+
-| 4      | Wait at least 0.2 us, then read ``BRIDGE_STATUS``. If BIST refused (bit 5) is set, the |
+| 4      | Wait seven ``pcix_clk`` cycles plus six ``core_clk`` cycles (about 0.19 us at the      |
+|        | nominal clocks), then read ``BRIDGE_STATUS``. If BIST refused (bit 5) is set, the      |
 |        | start was refused and bits 3, 4 and 27 to 16 still hold the previous run. Otherwise    |
 |        | read it until BIST done (bit 3) is set                                                 |
 +--------+----------------------------------------------------------------------------------------+
