@@ -1059,7 +1059,9 @@ The bridge's receive credits are listed below.
 |                  |                |                    | message or a dropped TLP)                    |
 +------------------+----------------+--------------------+----------------------------------------------+
 | Non-posted       | 8              | infinite           | When the request leaves the non-posted       |
-|                  |                |                    | queue, or at the end of a dropped request    |
+|                  |                |                    | queue, or at the end of a dropped request. A |
+|                  |                |                    | read closed by a link reset returns none,    |
+|                  |                |                    | because the INIT packets grant it again      |
 +------------------+----------------+--------------------+----------------------------------------------+
 | Completion       | infinite       | infinite           |                                              |
 +------------------+----------------+--------------------+----------------------------------------------+
@@ -1436,6 +1438,15 @@ Requests can meet on the resources listed below, with the outcome of each meetin
 |                        | is full                        | respects the eight non-posted credits.   |
 |                        |                                | Otherwise dropped and counted            |
 +------------------------+--------------------------------+------------------------------------------+
+| Non-posted queue, down | A host read when the queue is  | The read waits in the core until an      |
+|                        | full                           | entry frees, and later host memory       |
+|                        |                                | commands wait behind it in the header    |
+|                        |                                | FIFO to the core. This can happen        |
+|                        |                                | because the error message of a failed    |
+|                        |                                | read frees its record entry, while the   |
+|                        |                                | request stays queued until its last      |
+|                        |                                | piece is cut (section 6.6)               |
++------------------------+--------------------------------+------------------------------------------+
 | Completion queue       | A completion whose piece is    | It waits in the sequence table and never |
 |                        | not next to drain              | holds a queue entry                      |
 +------------------------+--------------------------------+------------------------------------------+
@@ -1515,12 +1526,11 @@ A reset of one domain alone, with the other two running, has the outcome listed 
 |                    | 4.5). The completions owed to the host are discarded. Each host-read piece |
 |                    | keeps its entry and its PCIe tag until the device's completions for it     |
 |                    | have arrived, and then drains without sending anything, so a new host      |
-|                    | read, which takes new entries and tags, never receives them. Host reads    |
-|                    | still waiting in the downstream non-posted queue are closed one every four |
-|                    | core cycles while the core sees the PCI-X domain in reset. One still       |
-|                    | waiting when the domain leaves reset is requested from the device          |
-|                    | afterwards, and its data is then dropped by ``pcix_if``, or delivered to a |
-|                    | new host read that holds the same record entry                             |
+|                    | read, which takes new entries and tags, never receives them. Every host    |
+|                    | read still waiting in the downstream non-posted queue when the core sees   |
+|                    | the PCI-X domain in reset is closed without being requested, whatever the  |
+|                    | length of the reset and whatever posted writes are queued ahead of it. No  |
+|                    | data of a read from before the reset can therefore reach a new host read   |
 +--------------------+----------------------------------------------------------------------------+
 | ``lnk_rst_n``      | The link stops and its credits return to their initial values. A partly    |
 |                    | moved TLP is dropped in both directions. Each host read still owed ends    |
@@ -1533,13 +1543,12 @@ A reset of one domain alone, with the other two running, has the outcome listed 
 |                    | bus, and counts against Maximum Outstanding Split Transactions until the   |
 |                    | host's Split Completion for it arrives. That Split Completion is accepted  |
 |                    | as usual and sets no status bit, and its data is written to the piece's    |
-|                    | own slot and dropped, so it never reaches a new device read. Device reads  |
-|                    | still waiting in the upstream non-posted queue are closed one every four   |
-|                    | core cycles while the core sees the link down. One still waiting when the  |
-|                    | link domain leaves reset is served, its CplD is sent after link-up, and    |
-|                    | its non-posted credit is returned in an FC update on top of the eight of   |
-|                    | the INIT packet. The interrupt state is cleared. The link restarts from    |
-|                    | its initial credit exchange, and the tag generation steps                  |
+|                    | own slot and dropped, so it never reaches a new device read. Every device  |
+|                    | read still waiting in the upstream non-posted queue when the core sees the |
+|                    | link down is closed without a completion, also when posted writes are      |
+|                    | queued ahead of it, and returns no credit (section 5.3). The interrupt     |
+|                    | state is cleared. The link restarts from its initial credit exchange, and  |
+|                    | the tag generation steps                                                   |
 +--------------------+----------------------------------------------------------------------------+
 | ``LINK_DISABLE``   | As ``lnk_rst_n``, held until the bit is cleared                            |
 | set                |                                                                            |

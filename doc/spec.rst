@@ -276,6 +276,12 @@ There is one posted entry for every posted slot. The passing rules applied at ea
 neither posted requests nor completions. Completion arrivals are recorded in ``seq_table``, which always
 has room, so a completion header never waits for a queue entry while a later piece holds one.
 
+Each non-posted entry carries an expired flag, which is set while the core sees the requester's side in
+reset (the PCI-X domain for ``u_order_down``, the link for ``u_order_up``). An expired request leaves the
+queue whatever posted entries are ahead of it, and ``seq_table`` closes it without cutting a piece, so a
+reset of any length ends every request queued before it. ``core_pcix_rx`` holds a host read while the
+downstream non-posted class is full.
+
 ``RESERVED_ENTRIES`` (2) entries of the shared table are kept for each direction so that neither direction
 can take them all. A direction takes a free entry only while free > max(0, ``RESERVED_ENTRIES`` - in use
 by the other direction). A piece whose predecessor in the same request has drained takes over that entry

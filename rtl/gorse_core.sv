@@ -634,7 +634,9 @@ module gorse_core
   logic [2:0]            down_n_hs;
   logic                  down_n_ro;
   logic                  down_n_ns;
+  logic                  down_n_full;
   logic                  down_n_valid;
+  logic                  down_n_expired;
   logic                  down_n_pop;
   logic                  down_c_push;
   logic [ENTRY_BITS-1:0] down_c_entry;
@@ -661,8 +663,10 @@ module gorse_core
   logic                  up_n_ur;
   logic                  up_n_full;
   logic                  up_n_valid;
+  logic                  up_n_expired;
   logic                  up_n_pop;
   logic                  up_n_any;
+  logic                  up_n_return;
   logic                  up_c_push;
   logic [ENTRY_BITS-1:0] up_c_entry;
   logic                  up_c_ro;
@@ -810,6 +814,10 @@ module gorse_core
   // device read waits, because INIT hands out the full receive credit again.
   assign init_start = ~link_down & (pwu_count == 5'd0) & ~up_n_any;
 
+  // A device read that expired with a link reset returns no credit, because
+  // the INIT packets of the new session grant it again.
+  assign up_n_return = up_n_pop & ~up_n_expired;
+
   tlp_tx u_tlp_tx (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
@@ -831,7 +839,7 @@ module gorse_core
     .rx_posted_data     (rx_posted_data),
     .slot_posted_return (slot_posted_return),
     .slot_posted_data   (slot_posted_data),
-    .np_return          (up_n_pop),
+    .np_return          (up_n_return),
     .rx_np_return       (rx_np_return),
     .p_valid            (down_p_valid),
     .p_head             (down_p_head),
@@ -910,6 +918,7 @@ module gorse_core
     .n_hs           (down_n_hs),
     .n_ro           (down_n_ro),
     .n_ns           (down_n_ns),
+    .n_full         (down_n_full),
     .read_entry     (pcx_read_entry),
     .read_pointer   (pcx_read_pointer),
     .update_valid   (pcx_update_valid),
@@ -1005,32 +1014,34 @@ module gorse_core
     .N_WIDTH (DOWN_N_WIDTH),
     .C_WIDTH (ENTRY_BITS)
   ) u_order_down (
-    .clk     (core_clk),
-    .rst_n   (core_rst_n),
-    .scan_en (scan_en),
-    .p_push  (down_p_push),
-    .p_data  (down_p_data),
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .p_push    (down_p_push),
+    .p_data    (down_p_data),
     /* verilator lint_off PINCONNECTEMPTY */
-    .p_full  (),
-    .n_full  (),
-    .n_any   (),
+    .p_full    (),
+    .n_any     (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .n_push  (down_n_push),
-    .n_data  (down_n_data),
-    .c_push  (down_c_push),
-    .c_data  (down_c_entry),
-    .c_ro    (down_c_ro),
-    .c_full  (down_c_full),
-    .p_valid (down_p_valid),
-    .p_head  (down_p_head),
-    .p_pop   (down_p_pop),
-    .n_valid (down_n_valid),
-    .n_head  (down_n_head),
-    .n_pop   (down_n_pop),
-    .c_valid (down_c_valid),
-    .c_head  (down_c_head),
-    .c_pop   (down_c_pop),
-    .empty   (down_empty)
+    .n_push    (down_n_push),
+    .n_data    (down_n_data),
+    .n_full    (down_n_full),
+    .n_expire  (pcix_down),
+    .c_push    (down_c_push),
+    .c_data    (down_c_entry),
+    .c_ro      (down_c_ro),
+    .c_full    (down_c_full),
+    .p_valid   (down_p_valid),
+    .p_head    (down_p_head),
+    .p_pop     (down_p_pop),
+    .n_valid   (down_n_valid),
+    .n_head    (down_n_head),
+    .n_expired (down_n_expired),
+    .n_pop     (down_n_pop),
+    .c_valid   (down_c_valid),
+    .c_head    (down_c_head),
+    .c_pop     (down_c_pop),
+    .empty     (down_empty)
   );
 
   order_queue #(
@@ -1038,32 +1049,34 @@ module gorse_core
     .N_WIDTH (UP_N_WIDTH),
     .C_WIDTH (ENTRY_BITS)
   ) u_order_up (
-    .clk     (core_clk),
-    .rst_n   (core_rst_n),
-    .scan_en (scan_en),
-    .p_push  (up_p_push),
-    .p_data  (up_p_data),
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .p_push    (up_p_push),
+    .p_data    (up_p_data),
     /* verilator lint_off PINCONNECTEMPTY */
-    .p_full  (),
+    .p_full    (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .n_push  (up_n_push),
-    .n_data  (up_n_data),
-    .n_full  (up_n_full),
-    .c_push  (up_c_push),
-    .c_data  (up_c_entry),
-    .c_ro    (up_c_ro),
-    .c_full  (up_c_full),
-    .p_valid (up_p_valid),
-    .p_head  (up_p_head),
-    .p_pop   (up_p_pop),
-    .n_valid (up_n_valid),
-    .n_head  (up_n_head),
-    .n_pop   (up_n_pop),
-    .c_valid (up_c_valid),
-    .c_head  (up_c_head),
-    .c_pop   (up_c_pop),
-    .n_any   (up_n_any),
-    .empty   (up_empty)
+    .n_push    (up_n_push),
+    .n_data    (up_n_data),
+    .n_full    (up_n_full),
+    .n_expire  (link_down),
+    .c_push    (up_c_push),
+    .c_data    (up_c_entry),
+    .c_ro      (up_c_ro),
+    .c_full    (up_c_full),
+    .p_valid   (up_p_valid),
+    .p_head    (up_p_head),
+    .p_pop     (up_p_pop),
+    .n_valid   (up_n_valid),
+    .n_head    (up_n_head),
+    .n_expired (up_n_expired),
+    .n_pop     (up_n_pop),
+    .c_valid   (up_c_valid),
+    .c_head    (up_c_head),
+    .c_pop     (up_c_pop),
+    .n_any     (up_n_any),
+    .empty     (up_empty)
   );
 
   // ==========================================================================
@@ -1084,6 +1097,7 @@ module gorse_core
     .down_req_hs          (down_n_head[4:2]),
     .down_req_ro          (down_n_head[1]),
     .down_req_ns          (down_n_head[0]),
+    .down_req_expired     (down_n_expired),
     .down_req_pop         (down_n_pop),
     .down_piece_valid     (down_piece_valid),
     .down_piece_tag       (down_piece_tag),
@@ -1104,6 +1118,7 @@ module gorse_core
     .up_req_ro            (up_n_head[2]),
     .up_req_ns            (up_n_head[1]),
     .up_req_ur            (up_n_head[0]),
+    .up_req_expired       (up_n_expired),
     .up_req_pop           (up_n_pop),
     .up_piece_valid       (up_piece_valid),
     .up_piece_entry       (up_piece_entry),

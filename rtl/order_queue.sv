@@ -21,6 +21,7 @@ module order_queue #(
   input  logic               n_push,
   input  logic [N_WIDTH-1:0] n_data,
   output logic               n_full,
+  input  logic               n_expire,
   input  logic               c_push,
   input  logic [C_WIDTH-1:0] c_data,
   input  logic               c_ro,
@@ -31,6 +32,7 @@ module order_queue #(
   input  logic               p_pop,
   output logic               n_valid,
   output logic [N_WIDTH-1:0] n_head,
+  output logic               n_expired,
   input  logic               n_pop,
   output logic               c_valid,
   output logic [C_WIDTH-1:0] c_head,
@@ -136,6 +138,8 @@ module order_queue #(
   // Non-posted class
   // ==========================================================================
   // A request may leave only when no posted entry older than it remains.
+  // One that expired with its requester's reset is let go at once, because
+  // it is only closed and sends nothing.
   logic [N_BITS:0]    n_count;
   logic               n_grow;
   logic               n_shrink;
@@ -143,13 +147,15 @@ module order_queue #(
   logic [N_DEPTH-1:0] n_first;
   logic [N_WIDTH-1:0] n_store [N_DEPTH];
   logic [N_DEPTH-1:0] n_clear;
+  logic [N_DEPTH-1:0] n_stale;
   logic               n_take;
   logic               n_leave;
   logic               n_present;
 
   assign n_take       = n_push & ~n_full;
   assign n_leave      = n_pop & n_present;
-  assign n_valid      = n_present & ((n_clear & n_first) != '0);
+  assign n_valid      = n_present & (((n_clear | n_stale) & n_first) != '0);
+  assign n_expired    = (n_stale & n_first) != '0;
   assign n_any        = n_present;
   assign n_grow       = n_take & ~n_leave;
   assign n_shrink     = n_leave & ~n_take;
@@ -185,6 +191,7 @@ module order_queue #(
     logic               load;
     logic [N_WIDTH-1:0] entry;
     logic [A_BITS-1:0]  ahead;
+    logic               stale;
 
     assign load = n_take & (n_write == N_BITS'(i));
 
@@ -209,8 +216,19 @@ module order_queue #(
       end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stale <= 1'b0;
+      end else if (load) begin
+        stale <= n_expire;
+      end else if (n_expire) begin
+        stale <= 1'b1;
+      end
+    end
+
     assign n_store[i] = entry;
     assign n_clear[i] = (ahead == '0);
+    assign n_stale[i] = stale;
   end
 
   always_comb begin

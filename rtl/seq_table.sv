@@ -22,6 +22,7 @@ module seq_table
   input  logic [2:0]            down_req_hs,
   input  logic                  down_req_ro,
   input  logic                  down_req_ns,
+  input  logic                  down_req_expired,
   output logic                  down_req_pop,
   output logic                  down_piece_valid,
   output logic [4:0]            down_piece_tag,
@@ -44,6 +45,7 @@ module seq_table
   input  logic                  up_req_ro,
   input  logic                  up_req_ns,
   input  logic                  up_req_ur,
+  input  logic                  up_req_expired,
   output logic                  up_req_pop,
   output logic                  up_piece_valid,
   output logic [ENTRY_BITS-1:0] up_piece_entry,
@@ -318,10 +320,22 @@ module seq_table
   // outcome of an offered piece in each direction
   logic [1:0] quiet_close;
   logic [1:0] error_piece;
+  logic [1:0] expired;
 
-  assign quiet_close[HOST]   = pcix_down;
+  // A request queued when its requester's side went down is closed whenever
+  // it is cut, so a short reset cannot leave it to be served afterwards.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expired <= '0;
+    end else begin
+      expired[HOST]   <= down_req_expired;
+      expired[DEVICE] <= up_req_expired;
+    end
+  end
+
+  assign quiet_close[HOST]   = pcix_down | expired[HOST];
   assign error_piece[HOST]   = link_down & ~pcix_down;
-  assign quiet_close[DEVICE] = link_down;
+  assign quiet_close[DEVICE] = link_down | expired[DEVICE];
   assign error_piece[DEVICE] = ~link_down & (pcix_down | ~bme | cut_ur);
 
   cut_state_t            cut_state   [2];

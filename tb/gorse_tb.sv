@@ -2183,15 +2183,14 @@ module gorse_tb;
     pcix_rst_n = 1;
     sb.pcix_reset(0);
 
-    // Reads still queued when the reset ends are requested afterwards, and
-    // their data must not reach the rebooted host.
+    // Reads still queued at the reset are closed and never requested.
     u_link.hold_np_credits = 0;
     u_link.hold_reads      = 0;
     #20us;
     requested = u_link.tlps_received - rx0;
     note($sformatf("short_resets: %0d of six queued reads requested after the reset", requested));
-    check(requested >= 1 && requested <= 6,
-          $sformatf("%0d queued host reads requested after an 80 ns pcix_rst_n, expected 1 to 6", requested));
+    check(requested == 0,
+          $sformatf("%0d queued host reads requested after an 80 ns pcix_rst_n, expected none", requested));
     `WAIT_FOR(u_link.answers.size() == 2 && u_link.cpl_q.size() == 0 && u_link.tx_tlp == null, 50us,
               "answers to the queued reads")
 
@@ -2426,6 +2425,194 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Test: a host read accepted after another read's error message
+  // ==========================================================================
+  // One non-posted credit, returned after 4 us, keeps the failing read queued
+  // for its later pieces while its error message frees its record entry.
+  task automatic test_read_after_error();
+    int tags[$];
+    int failing;
+    int late;
+
+    u_link.adv_np_hdr   = 1;
+    u_link.credit_delay = 400;
+    power_on();
+    configure();
+
+    note("read_after_error: a 3072-byte read that fails on its first piece, then seven short reads");
+    u_link.cpl_status_next = 1;
+    failing = u_host.read_block_nb(bar(32'h1_0000), 3072);
+    for (int i = 0; i < 7; i++)
+      tags.push_back(u_host.read_dword_nb(bar(32'h2_0000 + i * 64), 4'hF));
+    `WAIT_FOR(u_host.seq_done.exists(failing), 50us, "the error message of the failing read")
+    check(u_host.seq_done.exists(failing) && u_host.seq_final[failing].error &&
+          u_host.seq_final[failing].message == SCM_COMPLETER_ERROR,
+          "3072-byte read failed by UR did not end with a completer error message");
+    check(u_host.seqs.size() == 7,
+          $sformatf("%0d short reads owed at the error message, expected 7", u_host.seqs.size()));
+
+    note("read_after_error: a host read after the error message");
+    late = u_host.read_dword_nb(bar(32'h3_0000), 4'hF);
+    `WAIT_FOR(u_host.seq_done.exists(late), 100us, "the host read issued after the error message")
+    check(u_host.seq_done.exists(late) && !u_host.seq_final[late].error,
+          "host read issued after another read's error message did not complete with data");
+    foreach (tags[i]) begin
+      u_host.wait_seq(tags[i]);
+      check(!u_host.seq_final[tags[i]].error, $sformatf("short read %0d ended in error", i));
+    end
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: link reset with device reads queued
+  // ==========================================================================
+  // The device forgets the reads it has not sent yet, so that none of them
+  // reaches the bridge after the restart.
+  task automatic drop_link(realtime width);
+    @(posedge lnk_rx_clk);
+    #3ns;
+    lnk_rst_n = 0;
+    sb.link_reset(1);
+    if (u_link.tx_tlp != null)
+      sb.dev_tlp_cut(u_link.tx_tlp);
+    u_link.link_lost();
+    u_link.req_q.delete();
+    u_link.cut_allowed = 1;
+    #(width);
+    lnk_rst_n = 1;
+  endtask
+
+  task automatic link_back(int unsigned inits, string after);
+    `WAIT_FOR(u_link.link_up, 100us, $sformatf("INIT packets after %s", after))
+    check(u_link.link_up && u_link.inits_received == inits + 1,
+          $sformatf("link did not restart with one INIT exchange after %s", after));
+    wait_link_ready();
+    u_link.cut_allowed = 0;
+  endtask
+
+  task automatic test_reset_link_queued();
+    byte unsigned d[$];
+    int           tg;
+    int unsigned  inits;
+
+    power_on();
+    configure();
+
+    note("reset_link_queued: lnk_rst_n for 80 ns with the upstream entries and queue full");
+    u_host.hold_completions = 1;
+    for (int i = 0; i < 24; i++)
+      void'(u_link.read_bytes(HOST_DMA + 32'h1_0000 + i * 32'h1000, 2048));
+    `WAIT_FOR(u_host.owed.size() == 14, 50us, "fourteen device read pieces at the host")
+    #10us;
+    note($sformatf("reset_link_queued: %0d device reads not yet sent", u_link.req_q.size()));
+    inits = u_link.inits_received;
+    drop_link(SHORTEST_RESET);
+    u_host.hold_completions = 0;
+    link_back(inits, "an 80 ns lnk_rst_n");
+    u_host.wait_owed_done();
+    tg = u_link.read_bytes(HOST_DMA + 32'h2_0000, 2048);
+    u_link.wait_dev_read(tg);
+    check(u_link.dev_read_final[tg].status == CS_SC, "device read after the 80 ns lnk_rst_n failed");
+
+    note("reset_link_queued: lnk_rst_n for 900 ns with device reads behind retried writes");
+    u_host.retry_writes = 1;
+    for (int i = 0; i < 2; i++) begin
+      make_bytes(256, 8'h50 + i, d);
+      u_link.write_bytes(HOST_DMA + 32'h3_0000 + i * 256, d);
+    end
+    for (int i = 0; i < 24; i++)
+      void'(u_link.read_bytes(HOST_DMA + 32'h4_0000 + i * 32'h1000, 2048));
+    `WAIT_FOR(u_link.req_q.size() == 16, 50us, "eight device reads taken behind the writes")
+    #5us;
+    check(u_host.owed.size() == 0,
+          $sformatf("%0d device read pieces at the host ahead of the retried writes", u_host.owed.size()));
+    inits = u_link.inits_received;
+    drop_link(900ns);
+    #5us;
+    u_host.retry_writes = 0;
+    link_back(inits, "a 900 ns lnk_rst_n");
+    tg = u_link.read_bytes(HOST_DMA + 32'h3_0000, 512);
+    u_link.wait_dev_read(tg);
+    check(u_link.dev_read_final[tg].status == CS_SC, "device read after the 900 ns lnk_rst_n failed");
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: PCI-X reset with host reads queued
+  // ==========================================================================
+  task automatic drop_pcix(realtime width);
+    @(posedge pcix_clk);
+    #3ns;
+    pcix_rst_n = 0;
+    u_host.forget_everything();
+    sb.pcix_reset(1);
+    #(width);
+    pcix_rst_n = 1;
+    sb.pcix_reset(0);
+    pcix_cycles(4);
+    enumerate();
+    cfg_wr(CFG_DOWN_XLAT, {DOWN_XLAT, 24'h0});
+    cfg_wr(CFG_PCIX_CMD, {9'b0, 3'd7, 4'b0000, 16'h0}, 4'b0100);
+    cfg_wr(CFG_CMD_STATUS, 32'h0000_0046, 4'b0011);
+  endtask
+
+  task automatic test_reset_pcix_queued();
+    byte unsigned d[$];
+    int           tags[$];
+
+    u_link.adv_np_hdr = 1;
+    u_link.adv_p_hdr  = 2;
+    power_on();
+    configure();
+
+    note("reset_pcix_queued: pcix_rst_n for 80 ns with eight reads waiting for one non-posted credit");
+    u_link.hold_np_credits = 1;
+    for (int i = 0; i < 8; i++)
+      tags.push_back(u_host.read_dword_nb(bar(32'h1_0000 + i * 64), 4'hF));
+    `WAIT_FOR(u_host.op_q.size() == 0 && u_host.seq_done.exists(tags[0]), 50us,
+              "eight host reads split and the first one answered")
+    pcix_cycles(50);
+    check(u_host.seqs.size() == 7, $sformatf("%0d host reads queued, expected 7", u_host.seqs.size()));
+    drop_pcix(SHORTEST_RESET);
+    tags.delete();
+    for (int i = 0; i < 8; i++)
+      tags.push_back(u_host.read_dword_nb(bar(32'h2_0000 + i * 64), 4'hF));
+    `WAIT_FOR(u_host.op_q.size() == 0, 50us, "eight new host reads split")
+    u_link.hold_np_credits = 0;
+    foreach (tags[i]) begin
+      `WAIT_FOR(u_host.seq_done.exists(tags[i]), 50us, $sformatf("new host read %0d after the 80 ns pcix_rst_n", i))
+      check(u_host.seq_done.exists(tags[i]) && !u_host.seq_final[tags[i]].error,
+            $sformatf("new host read %0d after the 80 ns pcix_rst_n ended in error", i));
+    end
+
+    note("reset_pcix_queued: pcix_rst_n for 900 ns with reads behind writes held for posted credit");
+    u_link.hold_p_credits = 1;
+    for (int i = 0; i < 4; i++) begin
+      make_bytes(256, 8'h60 + i, d);
+      void'(u_host.write_block_nb(bar(32'h3_0000 + i * 256), d));
+    end
+    tags.delete();
+    for (int i = 0; i < 6; i++)
+      tags.push_back(u_host.read_dword_nb(bar(32'h4_0000 + i * 64), 4'hF));
+    `WAIT_FOR(u_host.op_q.size() == 0, 50us, "four host writes and six host reads taken")
+    pcix_cycles(100);
+    check(u_link.answers.size() == 0 && u_host.seqs.size() == 6,
+          "a host read passed the host writes held for posted credit");
+    drop_pcix(900ns);
+    tags.delete();
+    for (int i = 0; i < 6; i++)
+      tags.push_back(u_host.read_dword_nb(bar(32'h5_0000 + i * 64), 4'hF));
+    `WAIT_FOR(u_host.op_q.size() == 0, 50us, "six new host reads split")
+    u_link.hold_p_credits = 0;
+    foreach (tags[i]) begin
+      `WAIT_FOR(u_host.seq_done.exists(tags[i]), 50us, $sformatf("new host read %0d after the 900 ns pcix_rst_n", i))
+      check(u_host.seq_done.exists(tags[i]) && !u_host.seq_final[tags[i]].error,
+            $sformatf("new host read %0d after the 900 ns pcix_rst_n ended in error", i));
+    end
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -2464,6 +2651,9 @@ module gorse_tb;
       "bist_link_up":   test_bist_link_up();
       "split_length":   test_split_length();
       "link_held_read": test_link_held_read();
+      "read_after_error": test_read_after_error();
+      "reset_link_queued": test_reset_link_queued();
+      "reset_pcix_queued": test_reset_pcix_queued();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -2489,6 +2679,9 @@ module gorse_tb;
       "bist_link_up":   return 300us;
       "split_length":   return 200us;
       "link_held_read": return 200us;
+      "read_after_error": return 150us;
+      "reset_link_queued": return 250us;
+      "reset_pcix_queued": return 100us;
       default:          return 1000us;
     endcase
   endfunction

@@ -33,6 +33,7 @@ package scoreboard_pkg;
     bit [2:0]    error_status;   // expected non-SC status, SC if none
     bit          may_lose;       // a reset may end it early
     bit          forgotten;      // requester went away
+    bit          ended_in_error; // requester got an error message, later pieces still go out
     bit [31:0]   req_first;      // first byte at the requester's side
   endclass
 
@@ -262,7 +263,7 @@ package scoreboard_pkg;
       end
       foreach (closed_host[j]) begin
         read_state s = closed_host[j];
-        if (!s.forgotten)
+        if (!s.forgotten && !s.ended_in_error)
           continue;
         foreach (s.pieces[i])
           if (!s.pieces[i].seen && t.addr[31:0] == {s.pieces[i].first[31:2], 2'b00}) begin
@@ -336,6 +337,7 @@ package scoreboard_pkg;
         else if (phases > 0)
           check(t.dws[0] == expect_msg || (r.may_lose && t.dws[0] == SCM_SEQUENCE_LOST),
                 $sformatf("host read at %h ended with message %h, expected %h", r.req_first, t.dws[0], expect_msg));
+        r.ended_in_error = 1;
         close_host_read(r);
         return;
       end
