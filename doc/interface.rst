@@ -1539,17 +1539,19 @@ A reset of one domain alone, with the other two running, has the outcome listed 
 |                    | Memory Space Enable and Bus Master Enable are clear, and the tag           |
 |                    | generation of ``pcix_if`` returns to 0 (section 5.6). The core discards    |
 |                    | and counts the posted writes queued for the host, and each pending device  |
-|                    | read ends with Unsupported Request as in section 6.6. Host writes already  |
-|                    | committed to a posted slot are still sent to the device, and a host write  |
-|                    | whose data is being taken into its slot is discarded and counted (section  |
-|                    | 4.5). The completions owed to the host are discarded. Each host-read piece |
-|                    | keeps its entry and its PCIe tag until the device's completions for it     |
-|                    | have arrived, and then drains without sending anything, so a new host      |
-|                    | read, which takes new entries and tags, never receives them. Every host    |
-|                    | read still waiting in the downstream non-posted queue when the core sees   |
-|                    | the PCI-X domain in reset is closed without being requested, whatever the  |
-|                    | length of the reset and whatever posted writes are queued ahead of it. No  |
-|                    | data of a read from before the reset can therefore reach a new host read   |
+|                    | read ends with Unsupported Request as in section 6.6. Its pieces already   |
+|                    | cut are dropped, or issued on PCI-X once Bus Master Enable is set again,   |
+|                    | and their data is dropped. Host writes already committed to a posted slot  |
+|                    | are still sent to the device, and a host write whose data is being taken   |
+|                    | into its slot is discarded and counted (section 4.5). The completions owed |
+|                    | to the host are discarded. Each host-read piece keeps its entry and its    |
+|                    | PCIe tag until the device's completions for it have arrived, and then      |
+|                    | drains without sending anything, so a new host read, which takes new       |
+|                    | entries and tags, never receives them. Every host read still waiting in    |
+|                    | the downstream non-posted queue when the core sees the PCI-X domain in     |
+|                    | reset is closed without being requested, whatever the length of the reset  |
+|                    | and whatever posted writes are queued ahead of it. No data of a read from  |
+|                    | before the reset can therefore reach a new host read                       |
 +--------------------+----------------------------------------------------------------------------+
 | ``lnk_rst_n``      | The link stops and its credits return to their initial values. A partly    |
 |                    | moved TLP is dropped in both directions. Each host read still owed ends    |
