@@ -8,8 +8,8 @@ keeps its results.
 
 ## Flow stages
 
-Each stage of `flow/` reads the database of the stage before it and writes its own (`synth.v`,
-`floorplan.odb`, `scan.odb`, `pdn.odb`, `place.odb`, `cts.odb`, `groute.odb`, `route.odb` with
+Each stage of `flow/` reads the database of the stage before it and writes its own (`synth.odb` with
+`synth.v`, the synthesized netlist without ABC's buffers, then `floorplan.odb`, `scan.odb`, `pdn.odb`, `place.odb`, `cts.odb`, `groute.odb`, `route.odb` with
 `route.spef`, `eco.odb` with `eco.spef`, `size.odb` with `size.spef`, `size2.odb` with `size2.spef`, `skew.odb` with `skew.spef`, `final.odb`,
 then `final.gds`). A stage runs again only when the content of its inputs changes:
 `build/flow/STAGE.inputs` holds their checksums, so a new checkout or a touched file with the same
