@@ -3312,6 +3312,48 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Test: posted header queue full across pointer wraps
+  // ==========================================================================
+  task automatic test_posted_headers_full();
+    byte unsigned d[$];
+    int unsigned  sent0;
+    int unsigned  taken;
+
+    power_on();
+    configure();
+
+    // queue filled behind a withheld grant
+    note("posted_headers_full: 24 one-DWORD device writes with GNT# withheld");
+    u_host.hold_grant = 1;
+    sent0 = u_link.writes_sent;
+    for (int i = 0; i < 24; i++) begin
+      make_bytes(4, 8'hC0 + i, d);
+      u_link.write_bytes(HOST_DMA + 32'h6000 + i * 8, d);
+    end
+    `WAIT_FOR(u_link.writes_sent - sent0 >= 21 && u_link.tx_tlp == null, 50us, "21 device writes on the link")
+    pcix_cycles(200);
+    taken = u_link.writes_sent - sent0;
+    note($sformatf("posted_headers_full: %0d device writes taken with GNT# withheld", taken));
+    check(taken == 21, $sformatf("%0d device writes taken with GNT# withheld, expected 16 in slots and 5 headers",
+                                 taken));
+
+    // The bus must drain slower than the core refills, so every bridge write
+    // waits for GNT#, target wait states and, half the time, a Retry.
+    note("posted_headers_full: slow drain while the device writes 72 more");
+    u_host.gnt_delay_pct = 50;
+    u_host.wait_max      = 4;
+    u_host.retry_pct     = 50;
+    u_host.hold_grant    = 0;
+    for (int i = 24; i < 96; i++) begin
+      make_bytes(4, 8'hC0 + i, d);
+      u_link.write_bytes(HOST_DMA + 32'h6000 + i * 8, d);
+    end
+    u_link.wait_sent();
+    drain();
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -3361,6 +3403,7 @@ module gorse_tb;
       "read_after_error":      test_read_after_error();
       "reset_link_queued":     test_reset_link_queued();
       "reset_pcix_queued":     test_reset_pcix_queued();
+      "posted_headers_full":   test_posted_headers_full();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -3397,6 +3440,7 @@ module gorse_tb;
       "read_after_error":      return 150us;
       "reset_link_queued":     return 250us;
       "reset_pcix_queued":     return 100us;
+      "posted_headers_full":   return 100us;
       default:                 return 1000us;
     endcase
   endfunction
