@@ -46,7 +46,8 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_b
 # ---------------------------------------------------------------- bench
 # Memory BIST against an injected bank fault, the link pads under test mode,
 # and directed cases of resets, BIST, split completions, failed completions,
-# credits after a link restart, queued reads and the initiator's bus phases
+# credits after a link restart, queued reads, the initiator's bus phases and
+# a full posted-header FIFO
 [[extra_bench]]
 top      = "gorse_tb"
 files    = ["tb/tb_pkg.sv", "tb/ref_model.sv", "tb/scoreboard.sv", "tb/pcix_host.sv",
@@ -55,7 +56,8 @@ plusargs = ["+test=bist_fault", "+test=scan_mode", "+test=tag_sessions", "+test=
             "+test=bist_link_up", "+test=split_length", "+test=link_held_read", "+test=core_reset_data",
             "+test=poisoned_tag", "+test=credit_restart_posted", "+test=credit_restart_np",
             "+test=irdy_single", "+test=abort_last_phase", "+test=ro_read_order", "+test=posted_count_reset",
-            "+test=read_after_error", "+test=reset_link_queued", "+test=reset_pcix_queued"]
+            "+test=read_after_error", "+test=reset_link_queued", "+test=reset_pcix_queued",
+            "+test=posted_headers_full"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]
