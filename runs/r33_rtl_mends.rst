@@ -1,0 +1,133 @@
+.. ============================================================================
+.. r33_rtl_mends.rst
+.. RTL mends after release 1.1 and their layout run
+.. ============================================================================
+
+==============================================
+r33 RTL Mends After Release 1.1 and New Layout
+==============================================
+
+Ten defects of the RTL and one of the crossing constraints were reported against release 1.1, each
+found at the chip's pins with inputs that the interface specification allows. Each mend has a
+directed bench run that was run on the RTL of release 1.1 (commit d7830ff, the same RTL as 244a822)
+before the mend and on the RTL of commit 562f92a after it. The synthesized netlist now leaves out ABC's
+buffers, for sign-off's size check of 48,000 cells. Run r33 is the layout of commit 562f92a.
+
+1 Bench runs before and after the mends
+=======================================
+
+The runs were built with Verilator as sign-off builds the bench. A run stops at its first failure, so
+the table gives the first failing line of each. Where a run covers two inputs, the second was shown to
+fail with a scratch copy of the run that skips the first, which is not committed.
+
++------------------------+--------------------------------------------------------+-------------+
+| Run                    | First failure on the RTL of release 1.1                | 562f92a     |
++========================+========================================================+=============+
+| ``read_after_error``   | timed out waiting for the host read issued after the   | pass        |
+|                        | error message (at 105143.7 ns)                         |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``poisoned_tag``       | link: bridge reused tag 00 while it is open (at        | pass        |
+|                        | 6342.3 ns)                                             |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``credit_restart_      | link: bridge offers 20 class 0 headers, more than its  | pass        |
+| posted``               | 16 (at 39702.3 ns)                                     |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``credit_restart_np``  | link: bridge offers 12 class 1 headers, more than its  | pass        |
+|                        | 8 (at 16042.3 ns)                                      |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``reset_link_queued``  | timed out waiting for INIT packets after an 80 ns      | pass        |
+|                        | ``lnk_rst_n`` (at 116203.7 ns); the 900 ns input alone |             |
+|                        | at 121263.7 ns                                         |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``reset_pcix_queued``  | host got byte 4a020140 of its read before the device   | pass        |
+|                        | returned it (at 10683.7 ns); the input with posted     |             |
+|                        | writes ahead alone at 22383.7 ns                       |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``core_reset_data``    | timed out waiting for the host Memory Write Block      | pass        |
+|                        | after a core reset in a Split Completion (at           |             |
+|                        | 56463.7 ns); in a Memory Write Block alone at          |             |
+|                        | 56863.7 ns                                             |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``posted_count_reset`` | device read at 00104000 reached the host before the    | pass        |
+|                        | earlier device write to 00103000 (at 35623.7 ns)       |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``ro_read_order``      | device read at 00100800 reached the host before the    | pass        |
+|                        | earlier device write to 00100800 (at 5063.7 ns)        |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``abort_last_phase``   | host received cmd f addr 00100048 that no device write | pass        |
+|                        | explains (at 4543.7 ns)                                |             |
++------------------------+--------------------------------------------------------+-------------+
+| ``irdy_single``        | bridge held FRAME# or IRDY# after the end of 00100100  | pass        |
+|                        | (at 4323.7 ns)                                         |             |
++------------------------+--------------------------------------------------------+-------------+
+
+The earlier run ``short_resets`` expected the old outcome of an 80 ns ``pcix_rst_n`` and now expects no
+queued read to be requested. On the RTL of release 1.1 it fails with "2 queued host reads requested after
+an 80 ns pcix_rst_n, expected none (at 39466.7 ns)". The bus model's end check now expects IRDY#
+deasserted in the clock after a termination on the data phase that the bridge meant as its last, so
+every run on the RTL of release 1.1 would fail it.
+
+All 28 runs (the ten of the bench, the seven earlier extra runs and the eleven new ones) pass on commit
+562f92a.
+
+The two crossing defects cannot be shown by RTL simulation, whose synchronizers move every bit together:
+
+- ``make formal`` gains the proof ``bist_status`` (SymbiYosys, PDR): ``cfg_core`` and ``pcix_config``
+  with the 19 status synchronizers wired as in ``pcix_if``, each allowed to show its new value one
+  sample late. On the RTL of release 1.1 its counterexample reads 0x00000008 (BIST done, pass clear, no
+  bank named) where the engine held a fail mask of 0x001; on 562f92a it passes, and its bad input, a
+  status copy that waits two edges instead of three, fails with a read of 0x0580000C (busy and done
+  together).
+- The placement stage's new check ``pointer_bounds`` stopped the placement of the constraints before
+  the mend: "check pointer_bounds: u_core.u_pcix_if.gen_count_sync[0].u_sync.stage[0]$_DFF_PN0_/D:
+  required 7.642 ns, bound 6.0 ns", 53 problems. With the 6 ns bound it reads clean, and the flow case
+  ``pointer_bound``, which puts the 8 ns bound back, is stopped by it.
+
+2 Function checks
+=================
+
+CI on a clean clone of 562f92a (``.ci/run``, empty HOME, at low priority beside this run's flow) passed
+in 19 minutes 19 seconds::
+
+    PASS  bench        15 of 15 items passed, 692 s
+    PASS  coverage     3 of 3 items passed, 1014 s
+    PASS  mutants      2 of 2 items passed, 1080 s
+            note: survivor 13 (all): rtl/sram_bank.sv:177: u_core.u_buf_mgr.u_bank_hsc2.bist_fail is never reset
+            note: survivor 17 (all): rtl/sync_cell.sv:18: u_core.u_fifo_c2p_pw.gen_read_gray_sync[2].u_sync.stage[1] stuck at 0
+            note: survivor 105 (control): rtl/pcix_initiator.sv:587: 'devsel_q && !trdy_q' stuck at 1, in the logic of is_retry
+
+Coverage reads 98.47% of lines and 97.54% of branches, and the mutants 28 of 30 (93.3%) and 19 of 20
+(95.0%). Survivor 17 is new in the draw: a stuck wrap bit of the read pointer that the posted-header
+FIFO's writing side sees. No run kept that four-entry FIFO full while its reader advanced across a
+wrap. The run ``posted_headers_full`` (commit d326984) does: 24 one-DWORD device writes with GNT#
+withheld fill the 16 slots, the four FIFO entries and the initiator's register, and 72 more follow while
+the host delays GNT#, adds wait states and retries about half the attempts. With the mutant switched on
+in sign-off's mutated bench it fails with "host received cmd f addr 00106048 ... expected the device
+write at 00106028", four headers overwritten; without it, and on the RTL, it passes.
+
+CI on a clean clone of 996f35f, which adds that run, passed in 19 minutes 35 seconds, beside this run's
+ECO stage::
+
+    PASS  mutants      2 of 2 items passed, 1097 s
+            note: survivor 13 (all): rtl/sram_bank.sv:177: u_core.u_buf_mgr.u_bank_hsc2.bist_fail is never reset
+            note: survivor 105 (control): rtl/pcix_initiator.sv:587: 'devsel_q && !trdy_q' stuck at 1, in the logic of is_retry
+
+The mutants read 29 of 30 (96.7%, 90.0% by the bench's own runs alone) and 19 of 20 (95.0%), and
+coverage is unchanged. The two survivors are the ones of release 1.1, with their reasons in
+``signoff/pending``. Run r33's own sign-off is of commit 562f92a, so its mutants check runs without
+``posted_headers_full``.
+
+3 Synthesis
+===========
+
+ORFS writes the synthesized netlist with ABC's buffers, 8,392 ``sg13g2_buf_1`` at 562f92a, which the
+floorplan stripped before. The new stage ``flow/synth_clean.tcl`` strips them from the synthesized
+database and writes ``build/flow/synth.v`` from it, so the netlist that sign-off calls synthesized is the
+one that is placed. ``signoff run --only lock,size`` on it: PASS, ``synth_cells=42504`` (at most 48,000);
+release 1.1's netlist held 50,419 with the buffers.
+
+4 Layout
+========
+
+``make signoff FLOW_THREADS=14 THREADS=14`` started at 04:26 in a clean clone of commit 562f92a with an
+empty build folder.

@@ -94,7 +94,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Power | measured on the sustained workload | 179.2 mW at typical on the sustained workload | recorded | r32, 244a822 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,504 cells in the synthesized netlist by sign-off's count (`signoff run --only lock,size`: PASS), which leaves out ABC's 8,392 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | synthesis at 562f92a; r32 at 244a822 |
 | Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r32, 244a822 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; 93.3% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output); 98.0% of lines, 96.6% of branches by the bench's own runs; with the seven extra runs (BIST fault, scan mode and five directed cases) 98.4% and 97.4%, and the same mutant figures | met | r32, 244a822; proof at 0252929; extra runs at 9645c12 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 19 extra runs (BIST fault, scan mode and 17 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.47% of lines, 97.54% of branches | met | CI at 996f35f |
 | Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r32, 244a822 |
 
 ## Status
@@ -192,7 +192,7 @@ sign-off command `signoff`, which the project needs for every check that it sign
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (14 minutes on a clean clone of commit a8a0ea7 and 16 on be6a77a with the machine otherwise idle, 25 minutes on 0c8e698 beside a running sign-off, 19 minutes on 9645c12 at low priority beside a running flow) |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (14 minutes on a clean clone of commit a8a0ea7 and 16 on be6a77a with the machine otherwise idle, 25 minutes on 0c8e698 beside a running sign-off, 19 minutes on 9645c12 and 20 on 996f35f at low priority beside a running flow) |
 | `make bench`, `make mutants`, `make coverage` | the testbench runs, the mutants and coverage through `signoff` |
 | `make formal` | two SymbiYosys proofs with their bad inputs: that the BIST collar's fail flag needs no reset (k-induction, with its control), and that a read of `BRIDGE_STATUS` shows BIST done only with the result that the engine held, with each synchronizer allowed to lag a sample (PDR) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
