@@ -46,12 +46,14 @@ SIZE2_ODB         = $(FLOW_BUILD)/size2.odb
 SIZE2_SPEF        = $(FLOW_BUILD)/size2.spef
 SKEW_ODB          = $(FLOW_BUILD)/skew.odb
 SKEW_SPEF         = $(FLOW_BUILD)/skew.spef
+PORTS_ODB         = $(FLOW_BUILD)/ports.odb
+PORTS_SPEF        = $(FLOW_BUILD)/ports.spef
 FINAL_ODB         = $(FLOW_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-eco flow-size flow-skew flow-final \
+.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-cts flow-groute flow-route flow-eco flow-size flow-skew flow-ports flow-final \
         flow-check flow-cases flow-final-image \
         flow-congestion flow-image flow-clean FORCE
 
@@ -66,6 +68,7 @@ flow-route:     $(ROUTE_ODB)
 flow-eco:       $(ECO_ODB)
 flow-size:      $(SIZE2_ODB)
 flow-skew:      $(SKEW_ODB)
+flow-ports:     $(PORTS_ODB)
 flow-final:     $(FINAL_ODB)
 
 flow-congestion: $(FLOW_BUILD)/reports/congestion_summary.rpt
@@ -134,7 +137,10 @@ $(FLOW_BUILD)/size2_extract.inputs: $(SIZE2_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flo
 $(FLOW_BUILD)/skew.inputs:      $(SIZE2_ODB) $(SIZE2_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/skew.tcl $(FLOW_ROOT)/flow/port_groups.tcl \
                                 $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/skew_extract.inputs: $(SKEW_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/final.inputs:     $(SKEW_ODB) $(SKEW_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl \
+$(FLOW_BUILD)/ports.inputs:     $(SKEW_ODB) $(SKEW_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/ports.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+                                $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
+$(FLOW_BUILD)/ports_extract.inputs: $(PORTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
+$(FLOW_BUILD)/final.inputs:     $(PORTS_ODB) $(PORTS_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl \
                                 $(FLOW_ROOT)/flow/split_nets.py
 $(FLOW_BUILD)/congestion.inputs: $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/congestion.tcl
 $(FLOW_BUILD)/image.inputs:     $(PLACE_ODB) $(FLOW_ROOT)/flow/image.py
@@ -221,8 +227,14 @@ $(SKEW_ODB): $(FLOW_BUILD)/skew.inputs
 $(SKEW_SPEF): $(FLOW_BUILD)/skew_extract.inputs
 	$(call flow_stage,skew_extract,$(SKEW_ODB),flow/extract.tcl)
 
+$(PORTS_ODB): $(FLOW_BUILD)/ports.inputs
+	$(call flow_stage,ports,$(SKEW_ODB),flow/ports.tcl)
+
+$(PORTS_SPEF): $(FLOW_BUILD)/ports_extract.inputs
+	$(call flow_stage,ports_extract,$(PORTS_ODB),flow/extract.tcl)
+
 $(FINAL_ODB): $(FLOW_BUILD)/final.inputs
-	$(call flow_stage,final,$(SKEW_ODB),flow/final.tcl)
+	$(call flow_stage,final,$(PORTS_ODB),flow/final.tcl)
 
 # ----------------------------------------------------------------------------
 # Reports that write no database

@@ -109,10 +109,11 @@ scheme = "qualified"
 from   = ["u_core.u_fifo_*.gen_storage*.word_data"]
 reason = "an async_fifo word is written on the writing-clock edge that advances the pointer covering it, and the reading side selects it only once that pointer has passed its three-stage synchronizer, so the word has been stable for two reading-clock cycles at least"
 
-# FIFO clears
+# FIFO clears. The core-domain flag is merged with cfg_core's core_up and
+# takes either name.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_fifo_*.write_alive", "u_core.u_fifo_*.read_alive"]
+from   = ["u_core.u_fifo_*.write_alive", "u_core.u_fifo_*.read_alive", "u_core.u_cfg_core.core_up"]
 reason = "each async_fifo side is cleared from a two-stage synchronized copy of the other side's reset, so that both sides restart together when either domain is reset; the core-domain flag also carries core_up to pcix_if"
 
 # Core copies of the PCI-X and link resets

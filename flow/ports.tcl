@@ -1,0 +1,124 @@
+# ============================================================================
+# ports.tcl
+# Delay cells for output hold left by the earlier stages
+# ============================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage [list $timing_corner $hold_corner]
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+set stage [file rootname [file tail $::env(FLOW_OUTPUT)]]
+source flow/corner_spef.tcl
+read_corner_spefs [file rootname $::env(FLOW_INPUT)].spef $stage
+
+# The forwarded link clock's window is judged apart, as in the ECO stage.
+set_false_path -to [get_clocks lnk_tx_clk]
+report_slack_by_clock ${stage}_timing_before.rpt "routed, extracted, before the port ECO" {max min}
+
+set block [ord::get_db_block]
+set port_cell         sg13g2_dlygate4sd1_1
+set port_hold_margin  0.05
+set port_setup_margin 0.50
+
+# ----------------------------------------------------------------------------
+# Misses
+# ----------------------------------------------------------------------------
+# The ECO stage's port_hold.tcl finds a path's pad by its instance name, which
+# fails for the pads of bus bits: in run r33 it left pcix_cbe_n[3] at
+# -0.040 ns, and after the sizing and skew stages sign-off read -0.087 ns at
+# fast. Here the pad's input pin is taken from the path's own pins. Each
+# output still under the margin gets a delay cell at that pin, one a round,
+# while its setup keeps the setup margin.
+proc output_hold_misses {margin} {
+    set block [ord::get_db_block]
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        set port [get_property $path endpoint]
+        if {[$block findBTerm [get_full_name $port]] eq "NULL"} continue
+        set pad_pin {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[string first / [get_full_name $pin]] < 0} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {![string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+            if {[$iterm getIoType] eq "INPUT"} {
+                set pad_pin [list [get_full_name $pin] $iterm]
+            }
+        }
+        lappend misses [list [get_full_name $port] [get_property $path slack] $pad_pin $port]
+    }
+    return $misses
+}
+
+set misses [output_hold_misses $port_hold_margin]
+foreach miss $misses {
+    puts [format "ports: %s hold %.3f ns" {*}[lrange $miss 0 1]]
+}
+if {![llength $misses]} {
+    puts "ports: no output under the hold margin of $port_hold_margin ns"
+    save_stage
+    return
+}
+
+# ----------------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------------
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+set inserted_total 0
+foreach round {1 2 3} {
+    set inserted 0
+    foreach miss [output_hold_misses $port_hold_margin] {
+        lassign $miss port slack pad_pin port_pin
+        if {![llength $pad_pin]} {
+            puts [format "ports: %s %.3f ns has no pad input on its path" $port $slack]
+            continue
+        }
+        set setup [get_property [lindex [find_timing_paths -to $port_pin -path_delay max] 0] slack]
+        if {$setup < $port_setup_margin} {
+            puts [format "ports: %s left at %.3f ns, setup %.3f ns" $port $slack $setup]
+            continue
+        }
+        lassign $pad_pin pad_name pad_iterm
+        set driver [net_driver [$pad_iterm getNet]]
+        if {$driver eq "NULL"} {
+            puts "ports: $port has no driver ahead of its pad"
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        puts [format "ports: %s %.3f ns, setup %.3f ns, %s ahead of %s" $port $slack $setup $port_cell $pad_name]
+        insert_buffer -buffer_cell $port_cell -load_pins [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} $pad_name]]] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name port_hold_$inserted_total -net_name port_hold_${inserted_total}_net
+        incr inserted
+        incr inserted_total
+    }
+    if {!$inserted} break
+}
+puts "ports: $inserted_total delay cells at output pads"
+report_slack_by_clock ${stage}_timing_after.rpt "after the port ECO, on the extraction from before it" {max min}
+
+# Only the new cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set eco_stage $stage
+source flow/eco_route.tcl
