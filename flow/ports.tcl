@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/port_groups.tcl
 set ::clock_tree_built 1
 load_stage [list $timing_corner $hold_corner]
 set_routing_layers -signal [join $signal_layers -]
@@ -59,8 +60,36 @@ set misses [output_hold_misses $port_hold_margin]
 foreach miss $misses {
     puts [format "ports: %s hold %.3f ns" {*}[lrange $miss 0 1]]
 }
-if {![llength $misses]} {
-    puts "ports: no output under the hold margin of $port_hold_margin ns"
+
+# ----------------------------------------------------------------------------
+# Slow clock pins
+# ----------------------------------------------------------------------------
+# The tree builder can hang a register on a trunk net far from its driver. In
+# run r33 one synchronizer's clock pin read 212 ps at typical, against the
+# specification's 150 ps, and 260 ps at the slow corner, where the next worst
+# register read 176 ps (about 143 ps at typical). A register whose clock pin
+# is over the limit below at slow gets its own buffer beside it. The port
+# groups' registers are clocked as groups and left as they are.
+set clock_slew_limit  0.18
+set clock_buffer_cell sg13g2_buf_4
+set grouped {}
+foreach {group ports} $port_groups {
+    foreach name [port_registers $ports] {
+        dict set grouped $name 1
+    }
+}
+set slow_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $grouped [plain_name [get_full_name $pin]]]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_limit} {
+        lappend slow_clock_pins [list [get_full_name $pin] $slew]
+        puts [format "ports: clock pin %s slew %.3f ns at %s" [get_full_name $pin] $slew $timing_corner]
+    }
+}
+
+if {![llength $misses] && ![llength $slow_clock_pins]} {
+    puts "ports: no output under the hold margin of $port_hold_margin ns, no clock pin over $clock_slew_limit ns"
     save_stage
     return
 }
@@ -106,6 +135,25 @@ foreach round {1 2 3} {
     if {!$inserted} break
 }
 puts "ports: $inserted_total delay cells at output pads"
+
+set clock_buffers 0
+foreach item $slow_clock_pins {
+    set name [string map {\\ {}} [lindex $item 0]]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    }
+    lassign [$inst getLocation] x y
+    set net [[$inst findITerm [file tail $name]] getNet]
+    set net_flag [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $clock_buffer_cell -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name port_clock_$clock_buffers -net_name port_clock_${clock_buffers}_net
+    $net setDoNotTouch $net_flag
+    puts "ports: $clock_buffer_cell port_clock_$clock_buffers ahead of $name"
+    incr clock_buffers
+}
 report_slack_by_clock ${stage}_timing_after.rpt "after the port ECO, on the extraction from before it" {max min}
 
 # Only the new cells move in legalization.
