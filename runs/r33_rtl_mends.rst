@@ -131,3 +131,77 @@ release 1.1's netlist held 50,419 with the buffers.
 
 ``make signoff FLOW_THREADS=14 THREADS=14`` started at 04:26 in a clean clone of commit 562f92a with an
 empty build folder.
+The flow took 2 hours 34 minutes, to the filled GDS at 07:00, against 6 hours 16 minutes in r32: detailed
+route needed two antenna rounds (69 and 4 diodes), the ECO three (151, 12 and 1), and the first sizing
+stage one (6). Stage reports, slow corner for setup, fast for hold:
+
++-----------------------------------------------+----------------------+----------------------+
+| Stage                                         | r32                  | r33                  |
++===============================================+======================+======================+
+| Global route, ``core_clk`` / ``pcix_clk``     | -2.894 / -0.728 ns   | -3.435 / -0.992 ns   |
+| setup before repair                           |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+| Global route, after repair                    | +0.144 / +0.003 ns   | +0.204 / -0.013 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| Global-route overflow                         | 0                    | 0                    |
++-----------------------------------------------+----------------------+----------------------+
+| Routed and extracted, before the ECO          | -3.006 / -2.366 ns   | -2.768 / -2.249 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| Hold buffers of the ECO                       | 4,091                | 3,918                |
++-----------------------------------------------+----------------------+----------------------+
+| Delay cells of ``flow/port_hold.tcl``         | 12 (7 outputs)       | 11                   |
++-----------------------------------------------+----------------------+----------------------+
+| Before the first sizing stage                 | -0.164 / -0.358 ns   | -0.296 / -0.305 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| After the second sizing stage                 | +0.357 / +0.398 ns   | +0.406 / +0.361 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| Skew stage: ``core_clk`` registers at slow,   | 0.550 / 0.447 ns     | 0.600 / 0.393 ns     |
+| before / after (stage's own extraction)       |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+| Skew stage: ``lnk_rx_clk`` registers, before  | 0.558 / 0.387 ns     | 0.734 / 0.510 ns     |
+| / after                                       |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+
+The ECO stage's ``flow/port_hold.tcl`` reported, in each of its rounds::
+
+    port hold: pcix_cbe_n[3] -0.040 ns has no pad input on its path
+
+It finds a path's pad by its instance name, which fails for the pads of bus bits
+(``gen_pcix_cbe_n[3].pad_pcix_cbe_n``), so that output was left. The skew stage stopped on
+``lnk_rx_clk`` with "no subtree at either end can be changed" at 0.510 ns on its own extraction, and left
+the worst hold at -0.087 ns (the same output).
+
+The sign-off command started at 07:01. It was stopped after 20 of its checks, once three had failed:
+
+- ``slack``: output hold at fast -0.087 ns (func and bist) from ``u_core.u_pcix_if.cbe_n_oe`` to
+  ``pcix_cbe_n[3]``, 1 of 55 output endpoints.
+- ``clocks``: clock slew at typical 212.02 ps on
+  ``u_core.u_pcix_if.gen_status_sync[6].u_sync.stage[0]/CLK``, against 150 ps, 1 of 13,143 pins. The
+  tree builder had hung that register on the trunk net ``clknet_5_15__leaf_pcix_clk_in_regs``, about
+  270 um from its driver. At slow it reads 260 ps, where the next worst registers outside the port
+  groups read under 0.14 ns and the link's falling-edge receive registers 176 ps.
+- ``crossings``: two crossings from ``u_core.u_cfg_core.core_up`` with no entry. Synthesis merged the
+  core-domain FIFO alive flag with ``core_up`` and named it after the latter this time.
+
+Of the other 17 checks that had ended, 16 passed and ``electrical`` was open on its pending row. The
+own clock check (``scripts/check_layout.tcl`` on r33's final database and sign-off's extraction) passes:
+``core_clk`` 0.409, 0.267 and 0.192 ns and ``lnk_rx_clk`` 0.491, 0.252 and 0.381 ns at slow, typical and
+fast, against 0.5 ns.
+
+5 Port stage and run r34
+========================
+
+The new stage ``flow/ports.tcl`` (commits 583ef08 and 1af5cb7) runs on the skew stage's database. It
+takes a pad's input pin from the timing path's own pins, gives every output still under 0.05 ns of hold
+a delay cell there while its setup keeps 0.5 ns, and gives each register outside the port groups whose
+clock pin is over 0.18 ns of slew at slow a buffer of its own. On r33's skew database, run alone::
+
+    ports: pcix_cbe_n[3] -0.087 ns, setup 3.780 ns, sg13g2_dlygate4sd1_1 ahead of gen_pcix_cbe_n[3].pad_pcix_cbe_n/c2p_en
+    ports: pcix_cbe_n[3] 0.001 ns, setup 3.586 ns, sg13g2_dlygate4sd1_1 ahead of gen_pcix_cbe_n[3].pad_pcix_cbe_n/c2p_en
+
+and its report after the edits reads ``pcix_clk`` hold +0.085 ns. The crossing of ``core_up`` is listed
+with the FIFO clears, and ``signoff run --only crossings`` on r33's final database then passes.
+
+Run r34 is ``make signoff FLOW_THREADS=14 THREADS=14`` in the same clone and build folder, moved to
+commit 1af5cb7 at 07:30. Only the port stage's inputs changed, so it starts from r33's skew database and
+runs the port stage, the final stage and the whole sign-off command.

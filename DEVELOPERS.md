@@ -10,7 +10,7 @@ keeps its results.
 
 Each stage of `flow/` reads the database of the stage before it and writes its own (`synth.odb` with
 `synth.v`, the synthesized netlist without ABC's buffers, then `floorplan.odb`, `scan.odb`, `pdn.odb`, `place.odb`, `cts.odb`, `groute.odb`, `route.odb` with
-`route.spef`, `eco.odb` with `eco.spef`, `size.odb` with `size.spef`, `size2.odb` with `size2.spef`, `skew.odb` with `skew.spef`, `final.odb`,
+`route.spef`, `eco.odb` with `eco.spef`, `size.odb` with `size.spef`, `size2.odb` with `size2.spef`, `skew.odb` with `skew.spef`, `ports.odb` with `ports.spef`, `final.odb`,
 then `final.gds`). A stage runs again only when the content of its inputs changes:
 `build/flow/STAGE.inputs` holds their checksums, so a new checkout or a touched file with the same
 content rebuilds nothing. To try a change from a later stage, copy the build
@@ -31,7 +31,9 @@ sign-off scales it, so that its last view of setup and bank-pin slew is sign-off
 (`flow/skew.tcl`) then trims the ends of the `core_clk` and `lnk_rx_clk` register arrivals on the routed
 database: it takes out a series clock buffer above the latest registers, or gives the earliest a smaller
 buffer, one subtree at a time, keeps an edit only while the worst setup slack stays at the sizing
-stage's 0.35 ns fill margin, and routes only the nets that it changes. The final stage
+stage's 0.35 ns fill margin, and routes only the nets that it changes. The port stage (`flow/ports.tcl`)
+then gives each output still short of hold a delay cell at its pad's input, and each register clock pin
+outside the port groups that is over 0.18 ns of slew at slow a buffer of its own. The final stage
 routes again each net whose extraction of the last sizing stage leaves a pin apart from its driver
 (`flow/split_nets.py`), since sign-off's extraction splits such a net the same way.
 

@@ -14,9 +14,13 @@ record is still release 1.1, run r32 (runs/r32_release.rst), built from commit 2
 before the mends. Its verdict line is **SIGNOFF OPEN**: 27 checks pass, and two are open only on items
 of the pending list (the bidirectional pads' load and the command's top-layer count, a `tool:` row).
 Every layout figure in this file is r32's and describes that earlier RTL. The layout of the current
-sources is run r33: `make signoff FLOW_THREADS=14 THREADS=14` from an empty build folder of a clean clone
-of commit 562f92a, started at 04:26 on the day of that commit (runs/r33_rtl_mends.rst). It has not
-finished, so none of its figures stands here yet, and `runs/signoff.csv` is still r32's record.
+sources is under way. Run r33 (`make signoff FLOW_THREADS=14 THREADS=14` from an empty build folder of a
+clean clone of commit 562f92a, runs/r33_rtl_mends.rst) reached the filled GDS in 2 hours 34 minutes, and
+its sign-off, stopped after 20 checks, failed on one output hold (-0.087 ns at fast on `pcix_cbe_n[3]`),
+one register clock pin's slew (212 ps at typical) and an unlisted name of a crossing. A new port stage
+and the crossing's entry mend them, and run r34 goes on from r33's skew-stage database with them
+(commit 1af5cb7). Until it ends, none of the new layout's figures stands here, and `runs/signoff.csv` is
+still r32's record.
 
 ![Routed layout of run r32](runs/route_r32.png)
 
@@ -112,10 +116,10 @@ their bench runs, the status proof and the pointer-bound check.
 
 Open:
 
-- The layout, sign-off, hand-off views and own checks of the current sources (commit 562f92a): run r33
-  is under way and none of its figures is in. Until it ends, whether the mended RTL closes timing,
-  including the new paths from the `pcix_trdy_n` and `pcix_stop_n` pads through logic to the
-  initiator's registers, is not known.
+- The sign-off, hand-off views and own checks of the current sources: run r34 is under way. Run r33's
+  stopped sign-off passed 16 of the 20 checks that had ended, with `slack` (setup included, so the new
+  paths from the `pcix_trdy_n` and `pcix_stop_n` pads through logic to the initiator's registers) failing
+  only on the output hold that the port stage now mends.
 
 Open, each in `signoff/pending` with its figure and cause (r32's figures):
 
@@ -197,7 +201,7 @@ sign-off command `signoff`, which the project needs for every check that it sign
 | `make formal` | two SymbiYosys proofs with their bad inputs: that the BIST collar's fail flag needs no reset (k-induction, with its control), and that a read of `BRIDGE_STATUS` shows BIST done only with the result that the engine held, with each synchronizer allowed to lag a sample (PDR) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make flow-cts`, `make flow-groute` | the clock trees and global route |
-| `make layout` | every stage to the filled GDS `build/flow/final.gds` (route, extraction, ECO, two sizing passes, the skew stage, final, GDS) |
+| `make layout` | every stage to the filled GDS `build/flow/final.gds` (route, extraction, ECO, two sizing passes, the skew stage, the port stage, final, GDS) |
 | `make signoff` | the layout, then the whole `signoff run` with `--record`, the own netlist simulations beside it (`make own-sims`: scan shift, BIST and four-state simulations of the final netlist) and the layout checks after it (`make own-checks` runs both) |
 | `make layout-cases` | the layout checks' bad inputs, each of which must fail its check |
 | `make xcheck` | the Icarus four-state check of the synthesized netlist |
