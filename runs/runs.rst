@@ -148,6 +148,12 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | empty build       |         |          |        |          |     | ``tool:`` item       |
 |     |                           |          | folder            |         |          |        |          |     |                      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r33 | `r33_rtl_mends`_          | 562f92a  | GDS; sign-off     | +0.351  | 0        | +0.113 | 0        | \-  | RTL mends; SIGNOFF   |
+|     |                           |          | stopped after 20  |         |          |        |          |     | FAIL on output hold  |
+|     |                           |          | checks            |         |          |        |          |     | (-0.087 ns), clock   |
+|     |                           |          |                   |         |          |        |          |     | slew and a crossing  |
+|     |                           |          |                   |         |          |        |          |     | name                 |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -167,3 +173,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r30_skew_rule: r30_skew_rule.rst
 .. _r31_tx_clock_delay: r31_tx_clock_delay.rst
 .. _r32_release: r32_release.rst
+.. _r33_rtl_mends: r33_rtl_mends.rst
