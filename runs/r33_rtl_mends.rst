@@ -205,3 +205,38 @@ with the FIFO clears, and ``signoff run --only crossings`` on r33's final databa
 Run r34 is ``make signoff FLOW_THREADS=14 THREADS=14`` in the same clone and build folder, moved to
 commit 1af5cb7 at 07:30. Only the port stage's inputs changed, so it starts from r33's skew database and
 runs the port stage, the final stage and the whole sign-off command.
+
+In r34 the port stage ran from 07:30 to 07:52, with one antenna round (one diode)::
+
+    ports: pcix_cbe_n[3] hold -0.087 ns
+    ports: clock pin u_core.u_pcix_if.gen_status_sync[6].u_sync.stage[0]$_DFF_PN0_/CLK slew 0.260 ns at slow_1p08V_125C
+    ports: 2 delay cells at output pads
+    ports: sg13g2_buf_4 port_clock_0 ahead of u_core.u_pcix_if.gen_status_sync[6].u_sync.stage[0]$_DFF_PN0_/CLK
+
+The final stage wrote the filled GDS at 07:56, and sign-off started at 07:57. Worst figures from its
+timing reports (``timing/MODE/CORNER/sta.tsv`` and ``setup.rpt``):
+
++-----------------------------------------------+----------------------+----------------------+
+| Figure                                        | r32                  | r34                  |
++===============================================+======================+======================+
+| Transmit window setup at slow / typical /     | +0.138 / +0.177 /    | +0.181 / +0.210 /    |
+| fast                                          | +0.245 ns            | +0.267 ns            |
++-----------------------------------------------+----------------------+----------------------+
+| Transmit window hold at slow / typical        | +0.406 / +0.575 ns   | +0.354 / +0.547 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| ``core_clk`` setup at slow                    | +0.354 ns            | +0.405 ns            |
++-----------------------------------------------+----------------------+----------------------+
+| FIFO word path at slow                        | +0.400 ns (shift)    | +0.351 ns (func and  |
+|                                               |                      | shift)               |
++-----------------------------------------------+----------------------+----------------------+
+| Hold at fast                                  | +0.083 ns            | +0.113 ns            |
++-----------------------------------------------+----------------------+----------------------+
+| Output hold at fast                           | +0.155 ns            | +0.126 ns            |
+|                                               | (``pcix_cbe_n[3]``)  | (``pcix_cbe_n[2]``)  |
++-----------------------------------------------+----------------------+----------------------+
+
+The worst ``core_clk`` path runs from ``u_tlp_tx.n_credit`` to ``u_order_down.gen_c_store[6].ahead[3]``,
+and the worst FIFO word path from ``u_fifo_c2p_rd`` word 1 to ``u_pcix_if.ad_out[26]``. Against the
+grounded fill's cost in the specification's section 8.5 (about 0.32 ns for ``core_clk``
+paths and 0.12 ns for the FIFO word paths at the slow corner's scale), the worst ``core_clk`` path keeps
+about 0.085 ns and the worst FIFO word path about 0.23 ns.

@@ -19,8 +19,10 @@ clean clone of commit 562f92a, runs/r33_rtl_mends.rst) reached the filled GDS in
 its sign-off, stopped after 20 checks, failed on one output hold (-0.087 ns at fast on `pcix_cbe_n[3]`),
 one register clock pin's slew (212 ps at typical) and an unlisted name of a crossing. A new port stage
 and the crossing's entry mend them, and run r34 goes on from r33's skew-stage database with them
-(commit 1af5cb7). Until it ends, none of the new layout's figures stands here, and `runs/signoff.csv` is
-still r32's record.
+(commit 1af5cb7). Its sign-off was still running when this was written: every timing item had passed
+(transmit window +0.181 ns, `core_clk` +0.405 ns, hold +0.113 ns, output hold +0.126 ns) and `make
+handoff` had passed, while DRC, LVS, IR drop and the netlist simulations had not ended. Until they have,
+the target table below keeps r32's figures, and `runs/signoff.csv` is still r32's record.
 
 ![Routed layout of run r32](runs/route_r32.png)
 
