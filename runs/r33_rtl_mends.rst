@@ -240,3 +240,45 @@ and the worst FIFO word path from ``u_fifo_c2p_rd`` word 1 to ``u_pcix_if.ad_out
 grounded fill's cost in the specification's section 8.5 (about 0.32 ns for ``core_clk``
 paths and 0.12 ns for the FIFO word paths at the slow corner's scale), the worst ``core_clk`` path keeps
 about 0.085 ns and the worst FIFO word path about 0.23 ns.
+
+The command ended at 08:42 with the own netlist simulations beside it, and the layout checks followed::
+
+    PASS  slack        57 of 57 items passed, 805 s
+    PASS  crossings    14 of 14 items passed, 806 s
+    PASS  clocks       27 of 27 items passed, 1470 s
+    OPEN  routing      5 of 6 items passed, 1386 s
+    PASS  lvs          25 of 25 items passed, 1588 s
+    PASS  ir           2 of 2 items passed, 1901 s
+    PASS  drc          3 of 3 items passed, 2723 s
+    SIGNOFF OPEN gorse_pxb (not signed off): 27 passed; open: routing, electrical; not applicable:
+        frozen, rebuilt, levels, faults, record
+
+    SCAN PASS 8 chains, longest 2238, 5274 bits checked
+    BIST PASS finished after 41.8 us, BRIDGE_STATUS 0000001a
+    XCHECK PASS 352 samples, every control output known
+    PASS  utilization: start 0.523, final 0.634
+    PASS  clocks: skew, insertion delay, bank offset and port groups within budget at slow_1p08V_125C,
+          typ_1p20V_25C, fast_1p32V_m40C
+    PASS  spares: 134 groups, every instance within 130.9 um of one
+    PASS  decaps: 24637 of 24637 row gaps wide enough for a decap hold one
+    PASS  current_density: 1340445 resistors of VDD, VSS, worst 26.6% of the LEF limit on Metal1, within 70%
+    PASS  top_layer: 63694 routed signal nets of 63696, wired on Metal1 to Metal5 only
+
+The two open checks are the pending rows of release 1.1: the bidirectional pads' load (48 pins at
+10.39 pF at slow) and the top-layer count of the bond pads' pins (``tool:``). Clock pin slew is 109.67 ps
+at typical, IR drop 0.47% on VDD and 0.43% on VSS, power 180.0 mW on the workload, and wire length
+6,142,250 um. The own clock check reads ``core_clk`` at 0.409, 0.267 and 0.192 ns and ``lnk_rx_clk`` at
+0.491, 0.252 and 0.381 ns at slow, typical and fast. ``runs/signoff.csv`` is this run's record.
+
+``make handoff`` started at 08:12, once the parasitics check had passed, and gave "HANDOFF PASS 16 views,
+LEF and 3 Liberty models loaded back". The timed simulations needed GPL Cver, which this machine lacked
+at first (``make handoff-tools``), and then passed::
+
+    SCAN SDF PASS slow_1p08V_125C: 8 chains, longest 2238, 5273 flush bits checked, 12886 captured bits checked, 0 timing-check messages
+    SCAN SDF PASS fast_1p32V_m40C: (the same figures)
+    BIST SDF PASS slow_1p08V_125C: 12 banks, after 43.9 us, BRIDGE_STATUS 0000001a, 0 timing-check messages
+    BIST SDF PASS fast_1p32V_m40C: 12 banks, after 43.9 us, BRIDGE_STATUS 0000001a, 0 timing-check messages
+    BIST SDF PASS slow_1p08V_125C: bank hsc2 stuck, reported alone, after 43.9 us, BRIDGE_STATUS 0040000a
+
+Not run on r34: the layout and hand-off bad-input cases (``make layout-cases``, ``make handoff-cases``)
+and the stricter copy of the kit's antenna deck.

@@ -154,6 +154,12 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          |                   |         |          |        |          |     | slew and a crossing  |
 |     |                           |          |                   |         |          |        |          |     | name                 |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r34 | `r33_rtl_mends`_          | 1af5cb7  | port stage on     | +0.405  | 0        | +0.113 | 0        | 0   | SIGNOFF OPEN on      |
+|     | (section 5)               |          | r33's skew        |         |          |        |          |     | pending rows only;   |
+|     |                           |          | database, whole   |         |          |        |          |     | every own check and  |
+|     |                           |          | sign-off and      |         |          |        |          |     | hand-off passes      |
+|     |                           |          | hand-off          |         |          |        |          |     |                      |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst

@@ -9,27 +9,23 @@ stages, commit 5d028d4). After release 1.1, ten defects of the RTL and one of th
 found at the chip's pins, were mended (section "Mends after release 1.1"), and the synthesized netlist leaves out ABC's buffers, so that it meets
 sign-off's size check of 48,000 cells (1.5 times the plan of 32,000).
 
-**The design is not signed off, and the current sources have no finished layout.** The layout of
-record is still release 1.1, run r32 (runs/r32_release.rst), built from commit 244a822 with the RTL
-before the mends. Its verdict line is **SIGNOFF OPEN**: 27 checks pass, and two are open only on items
-of the pending list (the bidirectional pads' load and the command's top-layer count, a `tool:` row).
-Every layout figure in this file is r32's and describes that earlier RTL. The layout of the current
-sources is under way. Run r33 (`make signoff FLOW_THREADS=14 THREADS=14` from an empty build folder of a
-clean clone of commit 562f92a, runs/r33_rtl_mends.rst) reached the filled GDS in 2 hours 34 minutes, and
-its sign-off, stopped after 20 checks, failed on one output hold (-0.087 ns at fast on `pcix_cbe_n[3]`),
-one register clock pin's slew (212 ps at typical) and an unlisted name of a crossing. A new port stage
-and the crossing's entry mend them, and run r34 goes on from r33's skew-stage database with them
-(commit 1af5cb7). Its sign-off was still running when this was written: every timing item had passed
-(transmit window +0.181 ns, `core_clk` +0.405 ns, hold +0.113 ns, output hold +0.126 ns) and `make
-handoff` had passed, while DRC, LVS, IR drop and the netlist simulations had not ended. Until they have,
-the target table below keeps r32's figures, and `runs/signoff.csv` is still r32's record.
+**The design is not signed off.** The layout of record is run r34 (runs/r33_rtl_mends.rst), the
+layout of the current sources. Run r33 was `make signoff FLOW_THREADS=14 THREADS=14` from an empty build
+folder of a clean clone of commit 562f92a; its stages through the skew stage stand, and its sign-off,
+stopped after 20 checks, failed on one output hold, one register clock pin's slew and an unlisted name
+of a crossing. Run r34 is the same command in the same clone and build folder at commit 1af5cb7, which
+adds the port stage (`flow/ports.tcl`) and the crossing's entry, so only the port stage, the final stage
+and sign-off ran again. Its verdict line is **SIGNOFF OPEN**: 27 checks pass, and two are open only on
+items of the pending list (the bidirectional pads' load and the command's top-layer count, a `tool:`
+row). Every own check passes, `make handoff` passes with 16 views, and the timed scan and BIST
+simulations pass. `runs/signoff.csv` is r34's record. r34 is not a run from an empty build folder.
 
-![Routed layout of run r32](runs/route_r32.png)
+![Routed layout of run r34](runs/route_r34.png)
 
 ## Release 1.1
 
-Release 1.1 is the layout of run r32: the sources of commit 244a822, whose `make signoff` and `make
-handoff` rebuild it from an empty build folder, with the run's record, figures and documents in the
+Release 1.1 is the layout of run r32, of the RTL before the mends below: the sources of commit 244a822,
+whose `make signoff` and `make handoff` rebuild it from an empty build folder, with the run's record, figures and documents in the
 commits that follow it. Its sign-off verdict is **SIGNOFF OPEN, not signed off**: every check of the
 command passes but the bidirectional pads' load and the top-layer `tool:` item. Every own check passes. The release hands
 over, from `build/handoff/`: the GDS with seal ring and fill, the LEF abstract, a Liberty model per
@@ -70,38 +66,38 @@ after a termination on the data phase that the bridge meant as its last, so ever
 ## Targets
 
 The table gives each target of the requirements with the figure measured on the final layout of run
-r32 (flow and sign-off from an empty build folder at commit 244a822, runs/r32_release.rst) unless
-another run or commit is named. Those layout figures are of the RTL before the mends, and run r33 will
-replace them. Timing is sign-off's, with extracted parasitics, 5% derates and the
+r34 (runs/r33_rtl_mends.rst: r33's stages from an empty build folder at commit 562f92a through the skew
+stage, then the port stage, the final stage and sign-off at commit 1af5cb7) unless another run or commit
+is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
 specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C unless marked.
 
 | Target | Specification | Measured | Status | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst +0.354 ns from `u_seq_table` grant to `u_tlp_tx.header_word[9]`; shift +0.400 ns on the FIFO word path under its 8 ns bound | met | r32, 244a822 |
-| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.083 ns at fast, on bank hsc0's `A_DIN[59]` | met | r32, 244a822 |
-| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.155 ns (`pcix_cbe_n[3]`), seven outputs held by the delay cells of `flow/port_hold.tcl` | met | r32, 244a822 |
-| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off); port group 2.657 to 2.937 ns at slow (own check) | met | r32, 244a822 |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.138 ns and hold +0.406 ns at slow, +0.177 and +0.575 ns at typical, +0.245 and +0.711 ns at fast (r27 had -0.084 ns at slow) | met | r32, 244a822 |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 115.29 ps at typical (none over 150 ps); `core_clk` register arrival 2.645 to 3.078 ns at slow, skew 0.432 ns at slow, 0.274 ns at typical, 0.190 ns at fast; `lnk_rx_clk` skew 0.383, 0.384 and 0.490 ns; port groups within 0.32 ns at every corner; bank offset 0.15 to 0.39 ns, banks early by design (own check, sign-off's extraction) | met | r32, 244a822 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r32, 244a822 |
-| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.400 ns, shift hold +0.083 ns | met | r32, 244a822 |
-| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,202 cells; zero-delay shift of 5,059 bits passes; SDF shift and capture at slow and fast pass (5,058 flush and 12,556 captured bits) with no timing-check message | met | r32, 244a822 |
-| Memory BIST | March C- over twelve banks from the configuration register | with SDF at fast 43.9 us and at slow 43.8 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r32, 244a822 |
-| Starting core utilization | 52% | 52.2% at the floorplan, 63.3% final | met | r32, 244a822 |
-| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r32, 244a822 |
-| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,200 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r32, 244a822 |
-| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.50%, VSS 0.42% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r32, 244a822 |
-| Current density | under 70% of the technology LEF's limit | 33.3% of the LEF limit at worst (Metal1) | met | r32, 244a822 |
-| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 138.8 um of one | met | r32, 244a822 |
-| Decaps | one in every row gap that holds one | 24,365 of 24,365 row gaps wide enough hold one | met | r32, 244a822 |
-| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule hold a 0.35 ns setup margin for it. Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.354 ns) keeps about 0.03 ns, and the FIFO word paths (+0.400 ns in shift, no worse than +0.354 ns in func) at least 0.23 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by a 0.03 ns margin on an estimate | r32, 244a822 |
-| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r32, 244a822 |
-| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r32, 244a822 |
-| Power | measured on the sustained workload | 179.2 mW at typical on the sustained workload | recorded | r32, 244a822 |
+| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst `core_clk` path +0.405 ns (`u_tlp_tx.n_credit` to `u_order_down`), worst FIFO word path +0.351 ns under its 8 ns bound (func and shift) | met | r34, 1af5cb7 |
+| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.113 ns at fast, on a scan input in `u_order_up` | met | r34, 1af5cb7 |
+| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.126 ns (`pcix_cbe_n[2]`); delay cells at the pad inputs of eight outputs, seven from `flow/port_hold.tcl` and `pcix_cbe_n[3]` from the port stage | met | r34, 1af5cb7 |
+| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off, 0.221 ns at slow); port group 2.788 to 3.080 ns at slow (own check) | met | r34, 1af5cb7 |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.181 ns and hold +0.354 ns at slow, +0.210 and +0.547 ns at typical, +0.267 and +0.695 ns at fast | met | r34, 1af5cb7 |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 109.67 ps at typical (none over 150 ps); `core_clk` register arrival 2.622 to 3.031 ns at slow, skew 0.409 ns at slow, 0.267 ns at typical, 0.192 ns at fast; `lnk_rx_clk` skew 0.491, 0.252 and 0.381 ns; port groups within 0.32 ns at every corner; bank offset 0.15 to 0.34 ns, banks early by design (own check, sign-off's extraction) | met | r34, 1af5cb7 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r34, 1af5cb7 |
+| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.351 ns, shift hold +0.113 ns | met | r34, 1af5cb7 |
+| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,238 cells; zero-delay shift of 5,274 bits passes; SDF shift and capture at slow and fast pass (5,273 flush and 12,886 captured bits) with no timing-check message | met | r34, 1af5cb7 |
+| Memory BIST | March C- over twelve banks from the configuration register | with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r34, 1af5cb7 |
+| Starting core utilization | 52% | 52.3% at the floorplan, 63.4% final | met | r34, 1af5cb7 |
+| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r34, 1af5cb7 |
+| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,694 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r34, 1af5cb7 |
+| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.47%, VSS 0.43% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r34, 1af5cb7 |
+| Current density | under 70% of the technology LEF's limit | 26.6% of the LEF limit at worst (Metal1) | met | r34, 1af5cb7 |
+| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 130.9 um of one | met | r34, 1af5cb7 |
+| Decaps | one in every row gap that holds one | 24,637 of 24,637 row gaps wide enough hold one | met | r34, 1af5cb7 |
+| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule hold a 0.35 ns setup margin for it. Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.405 ns) keeps about 0.085 ns and the worst FIFO word path (+0.351 ns) about 0.23 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r34, 1af5cb7 |
+| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r34, 1af5cb7 |
+| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r34, 1af5cb7 |
+| Power | measured on the sustained workload | 180.0 mW at typical on the sustained workload | recorded | r34, 1af5cb7 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,504 cells in the synthesized netlist by sign-off's count (`signoff run --only lock,size`: PASS), which leaves out ABC's 8,392 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | synthesis at 562f92a; r32 at 244a822 |
-| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r32, 244a822 |
+| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r34, 1af5cb7 |
 | Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 19 extra runs (BIST fault, scan mode and 17 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.47% of lines, 97.54% of branches | met | CI at 996f35f |
-| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r32, 244a822 |
+| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r34, 1af5cb7 |
 
 ## Status
 
@@ -112,23 +108,24 @@ the pad inputs of outputs that hold repair leaves, two sizing stages on corner-s
 skew stage with its setup rule and the delay on the forwarded link clock, antenna repair, decaps, seal
 ring and fill to a GDS on the frozen outline; the hand-off views (`make handoff`, 16 views, LEF and three
 Liberty models loaded back) with the timed scan and BIST simulations of the final netlist, and the
-generated pad list. In r32, from an empty build folder with no stop and no hand step, every sign-off
-check passes but the two items listed below. At the RTL level, the eleven mends after release 1.1 with
-their bench runs, the status proof and the pointer-bound check.
+generated pad list; the port stage for outputs short of hold and clock pins over their slew. At the RTL
+level, the eleven mends after release 1.1 with their bench runs, the status proof and the pointer-bound
+check. In r34 every sign-off check passes but the two items listed below, and every own check passes.
 
 Open:
 
-- The sign-off, hand-off views and own checks of the current sources: run r34 is under way. Run r33's
-  stopped sign-off passed 16 of the 20 checks that had ended, with `slack` (setup included, so the new
-  paths from the `pcix_trdy_n` and `pcix_stop_n` pads through logic to the initiator's registers) failing
-  only on the output hold that the port stage now mends.
+- A layout of the current sources from an empty build folder with no stop. r34 took r33's databases
+  through the skew stage and ran the port stage, which was written after r33's sign-off, on them.
+- The ECO stage's `flow/port_hold.tcl` finds a pad by its instance name and so cannot give a delay cell
+  to an output of a bus (`pcix_cbe_n[3]` in r33). The port stage catches such outputs later. The ECO
+  stage was left as it is so that r33's databases stay valid.
 
-Open, each in `signoff/pending` with its figure and cause (r32's figures):
+Open, each in `signoff/pending` with its figure and cause (r34's figures):
 
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization);
   extrapolated from the tables, the pads' output arc gains about 0.04 ns of delay at 10.39 pF.
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r32, last in r32 after
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r34, last in r34 after
   the command's closing notes were revised again); `scripts/check_top_layer.py` stands in for it and
   passes.
 - Two surviving mutants of the draw (both bars met): `make formal` proves by k-induction that the
@@ -198,7 +195,7 @@ sign-off command `signoff`, which the project needs for every check that it sign
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (14 minutes on a clean clone of commit a8a0ea7 and 16 on be6a77a with the machine otherwise idle, 25 minutes on 0c8e698 beside a running sign-off, 19 minutes on 9645c12 and 20 on 996f35f at low priority beside a running flow) |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage through `signoff` beside the flow through placement with its design checks and bad-input cases, the four-state reset check, the BIST-flag proof and the early sign-off (14 minutes on a clean clone of commit a8a0ea7 and 16 on be6a77a with the machine otherwise idle, 25 minutes on 0c8e698 beside a running sign-off, 19 minutes on 9645c12, 20 on 996f35f and 25 on 618024f at low priority beside a running flow) |
 | `make bench`, `make mutants`, `make coverage` | the testbench runs, the mutants and coverage through `signoff` |
 | `make formal` | two SymbiYosys proofs with their bad inputs: that the BIST collar's fail flag needs no reset (k-induction, with its control), and that a read of `BRIDGE_STATUS` shows BIST done only with the result that the engine held, with each synchronizer allowed to lag a sample (PDR) |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
@@ -210,8 +207,10 @@ sign-off command `signoff`, which the project needs for every check that it sign
 | `make cell-count` | cells by unit and kind of the placed database |
 | `make model` | the two protocol models (outside CI) |
 
-A whole `make signoff` from an empty build folder took 7 hours 33 minutes at `FLOW_THREADS=14
-THREADS=14` in r32 (the flow 6 hours 16 minutes, with the ECO at 110 minutes and the first sizing stage
+The flow of r33 took 2 hours 34 minutes from an empty build folder at `FLOW_THREADS=14` (detailed route
+24 minutes, the ECO 44, the first sizing stage 19, with six antenna rounds in all), and r34's sign-off
+command 45 minutes (DRC 2,723 s). A whole `make signoff` from an empty build folder took 7 hours 33
+minutes at `FLOW_THREADS=14 THREADS=14` in r32 (the flow 6 hours 16 minutes, with the ECO at 110 minutes and the first sizing stage
 at 99, then sign-off 76 and the layout checks 2), and 5 hours 50 minutes in r27: the flow 4 hours 1 minute (detailed route 72 minutes, the ECO 88), the sign-off
 command about 76 minutes, most of it in DRC, and the own checks 34 more, which now run beside the command
 (about 45 minutes in r29, most of it the BIST model's compile). The skew stage, added since, took 28
