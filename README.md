@@ -96,7 +96,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Power | measured on the sustained workload | 180.0 mW at typical on the sustained workload | recorded | r34, 1af5cb7 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,504 cells in the synthesized netlist by sign-off's count (`signoff run --only lock,size`: PASS), which leaves out ABC's 8,392 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | synthesis at 562f92a; r32 at 244a822 |
 | Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r34, 1af5cb7 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 19 extra runs (BIST fault, scan mode and 17 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.47% of lines, 97.54% of branches | met | CI at 996f35f |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 19 extra runs (BIST fault, scan mode and 17 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.47% of lines, 97.54% of branches | met | r34, 1af5cb7 (and CI at 996f35f) |
 | Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r34, 1af5cb7 |
 
 ## Status
@@ -152,7 +152,7 @@ Also known and not closed: a stricter copy of the kit's antenna deck, which coun
 a higher metal joins, marks four gate pairs in r32's GDS at cumulative ratios of 200.4 to 201.1 against
 200 (one flip-flop input in `u_order_down`, one gate inside bank drc0, and two pairs whose nets were not
 traced); r27's GDS had three (up to 202.5). Sign-off and the kit's own deck pass them
-(runs/r32_release.rst, section 3). The synthesized cell count is 33% over the plan of about 32,000,
+(runs/r32_release.rst, section 3). That deck was not run on r34's GDS. The synthesized cell count is 33% over the plan of about 32,000,
 within sign-off's size check. The flow is not
 exact from run to run at 14 threads (detailed placement's orientation of a few flip-flops differs), and
 its time varies with the number of antenna rounds, each of which routes again and checks the whole
