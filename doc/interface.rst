@@ -490,9 +490,9 @@ as in section 3.2.
 |                                      | FRAME# appears or the bridge deasserts REQ#              |
 +--------------------------------------+----------------------------------------------------------+
 | End of a bridge transaction          | One idle clock before a bridge transaction of another    |
-|                                      | class, four before one of the same class. The idle clock |
-|                                      | in which the bridge deasserts IRDY# (or FRAME# and IRDY#)|
-|                                      | is the first of these                                    |
+|                                      | class, at least two before one of the same class. The    |
+|                                      | idle clock in which the bridge deasserts IRDY# (or FRAME#|
+|                                      | and IRDY#) is the first of these                         |
 +--------------------------------------+----------------------------------------------------------+
 | Disconnect, Retry, Split Response or | FRAME# (if still asserted) and IRDY# deasserted in clock |
 | Target-Abort in clock t              | t+2. On the data phase that the bridge intends as its    |
@@ -839,7 +839,8 @@ The PCI-X Command register occupies bits [31:16] of offset 0x40, with the fields
 | [22:20]    | Maximum Outstanding Split Transactions       | RW       | 0 (one)                        |
 +------------+----------------------------------------------+----------+--------------------------------+
 
-Maximum Outstanding Split Transactions encodes 0 to 7 as 1, 2, 3, 4, 8, 12, 16 and 32 reads. Enable
+Maximum Outstanding Split Transactions encodes 0 to 7 as 1, 2, 3, 4, 8, 12, 16 and 32 reads. A new value
+applies to reads that start from the third clock after the write's data phase. Enable
 Relaxed Ordering is storage only, because the bridge forwards the RO attribute of each request unchanged
 (section 3.8). Data Parity Error Recovery
 Enable and Maximum Memory Read Byte Count are stored but have no effect.
@@ -1555,21 +1556,22 @@ A reset of one domain alone, with the other two running, has the outcome listed 
 +--------------------+----------------------------------------------------------------------------+
 | ``lnk_rst_n``      | The link stops and its credits return to their initial values. A partly    |
 |                    | moved TLP is dropped in both directions. Each host read still owed ends    |
-|                    | with a split completion error message (index 1) as in section 6.6. Posted  |
-|                    | writes queued for the device are discarded and counted. Device posted      |
-|                    | writes already in their slots for the host are still issued on PCI-X, and  |
-|                    | the INIT exchange waits until they have left (section 5.4). A device read  |
-|                    | loses its pieces not yet cut. Each piece already cut keeps its entry, its  |
-|                    | slot and its PCI-X tag, is still issued on PCI-X if it was queued for the  |
-|                    | bus, and counts against Maximum Outstanding Split Transactions until the   |
-|                    | host's Split Completion for it arrives. That Split Completion is accepted  |
-|                    | as usual and sets no status bit, and its data is written to the piece's    |
-|                    | own slot and dropped, so it never reaches a new device read. Every device  |
-|                    | read still waiting in the upstream non-posted queue when the core sees the |
-|                    | link down is closed without a completion, also when posted writes are      |
-|                    | queued ahead of it, and returns no credit (section 5.3). The interrupt     |
-|                    | state is cleared. The link restarts from its initial credit exchange, and  |
-|                    | the tag generation steps                                                   |
+|                    | with a split completion error message (index 1) as in section 6.6. A host  |
+|                    | read of which no piece had been cut before the link domain left reset is   |
+|                    | served after link-up instead. Posted writes queued for the device are      |
+|                    | discarded and counted. Device posted writes already in their slots for the |
+|                    | host are still issued on PCI-X, and the INIT exchange waits until they     |
+|                    | have left (section 5.4). A device read loses its pieces not yet cut. Each  |
+|                    | piece already cut keeps its entry, its slot and its PCI-X tag, is still    |
+|                    | issued on PCI-X if it was queued for the bus, and counts against Maximum   |
+|                    | Outstanding Split Transactions until the host's Split Completion for it    |
+|                    | arrives. That Split Completion is accepted as usual and sets no status     |
+|                    | bit, and its data is written to the piece's own slot and dropped, so it    |
+|                    | never reaches a new device read. Every device read still waiting in the    |
+|                    | upstream non-posted queue when the core sees the link down is closed       |
+|                    | without a completion, also when posted writes are queued ahead of it, and  |
+|                    | returns no credit (section 5.3). The interrupt state is cleared. The link  |
+|                    | restarts from its initial credit exchange, and the tag generation steps    |
 +--------------------+----------------------------------------------------------------------------+
 | ``LINK_DISABLE``   | As ``lnk_rst_n``, held until the bit is cleared                            |
 | set                |                                                                            |

@@ -1120,8 +1120,9 @@ Each link direction therefore carries about 95 MB/s of payload.
 
 The PCI-X bus carries 32 bits at 50 MHz, 200 MB/s shared by both directions. A transaction takes an address
 phase, an attribute phase and a turnaround clock before its first data phase, and one idle clock after its
-last. The bridge leaves one idle clock before its next transaction of another class and four before one
-of the same class, the idle clock that ends a transaction included (`Interface Specification`_, section 3.8).
+last. The bridge leaves one idle clock before its next transaction of another class, and at least two
+before one of the same class, four between its blocks of 32 data phases, the idle clock that ends a
+transaction included (`Interface Specification`_, section 3.8).
 Its transactions with data end at every 128-byte ADB, while the host's Memory Write Block runs to the
 bridge's 512-byte boundary. The table below assumes that targets claim in clock 3 without wait states and
 that the bus is granted without further idle clocks.
