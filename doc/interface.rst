@@ -402,7 +402,9 @@ or a BIST run.
 | Memory Write Block, Memory Write     | No posted slot for the device is free, or the data FIFO  |
 |                                      | to the core is full                                      |
 +--------------------------------------+----------------------------------------------------------+
-| Memory Read Block, Memory Read DWORD | Eight host sequences are already owed                    |
+| Memory Read Block, Memory Read DWORD | Eight host sequences are already owed, or eight host     |
+|                                      | reads still hold entries of the downstream non-posted    |
+|                                      | queue (section 7.2)                                      |
 +--------------------------------------+----------------------------------------------------------+
 | Split Completion for an outstanding  | The core is not ready, the header FIFO to the core is    |
 | bridge read                          | full, or the completion carries data and the data FIFO   |
@@ -1457,14 +1459,13 @@ Requests can meet on the resources listed below, with the outcome of each meetin
 |                        | is full                        | respects the eight non-posted credits.   |
 |                        |                                | Otherwise dropped and counted            |
 +------------------------+--------------------------------+------------------------------------------+
-| Non-posted queue, down | A host read when the queue is  | The read waits in the core until an      |
-|                        | full                           | entry frees, and later host memory       |
-|                        |                                | commands wait behind it in the header    |
-|                        |                                | FIFO to the core. This can happen        |
-|                        |                                | because the error message of a failed    |
-|                        |                                | read frees its record entry, while the   |
-|                        |                                | request stays queued until its last      |
-|                        |                                | piece is cut (section 6.6)               |
+| Non-posted queue, down | A host read when the queue is  | Retry, with no record entry taken. A     |
+|                        | full                           | read keeps its queue entry until its     |
+|                        |                                | last piece is cut, which can be after    |
+|                        |                                | its error message has freed its record   |
+|                        |                                | entry (section 6.6). Later host writes   |
+|                        |                                | and split completions are never held     |
+|                        |                                | behind it                                |
 +------------------------+--------------------------------+------------------------------------------+
 | Completion queue       | A completion whose piece is    | It waits in the sequence table and never |
 |                        | not next to drain              | holds a queue entry                      |

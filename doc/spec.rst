@@ -279,8 +279,11 @@ has room, so a completion header never waits for a queue entry while a later pie
 Each non-posted entry carries an expired flag, which is set while the core sees the requester's side in
 reset (the PCI-X domain for ``u_order_down``, the link for ``u_order_up``). An expired request leaves the
 queue whatever posted entries are ahead of it, and ``seq_table`` closes it without cutting a piece, so a
-reset of any length ends every request queued before it. ``core_pcix_rx`` holds a host read while the
-downstream non-posted class is full.
+reset of any length ends every request queued before it. A host read keeps its downstream entry until its
+last piece is cut, which can be after its error message has freed its record entry. ``pcix_if`` therefore
+counts the reads that it has accepted against those that have left the class (``read_freed_gray``) and
+retries a host read while eight are queued. ``core_pcix_rx`` therefore never waits for room, and it empties
+``p2c_data`` faster than the PCI-X target fills it, so the data FIFO does not fill during a transaction.
 
 ``RESERVED_ENTRIES`` (2) entries of the shared table are kept for each direction so that neither direction
 can take them all. A direction takes a free entry only while free > max(0, ``RESERVED_ENTRIES`` - in use
@@ -449,8 +452,8 @@ counters cross Gray-coded.
 +----------------------+--------------------------------------------------------------------------+
 | Core to ``pcix_if``  | ``core_up``, ``link_up``, ``bist_busy``, ``bist_done``, ``bist_pass``,   |
 |                      | ``bist_refused``, ``bist_fail[11:0]``, ``intx``,                         |
-|                      | ``pwd_freed_gray[4:0]``, ``disc_host_gray[15:0]``,                       |
-|                      | ``disc_dev_gray[15:0]``, ``err_gray[15:0]``                              |
+|                      | ``pwd_freed_gray[4:0]``, ``read_freed_gray[3:0]``,                       |
+|                      | ``disc_host_gray[15:0]``, ``disc_dev_gray[15:0]``, ``err_gray[15:0]``    |
 +----------------------+--------------------------------------------------------------------------+
 
 ``bist_req`` is a level, and the core evaluates a request at each of its rising edges. ``pcix_if`` clears

@@ -35,6 +35,8 @@ module cfg_core (
   input  logic        pcix_down,
   input  logic        pwd_release,
   input  logic [4:0]  pwd_count,
+  input  logic        read_release,
+  input  logic [3:0]  read_count,
   input  logic        host_discard_rx,
   input  logic        host_discard_tx,
   input  logic        device_discard_rx,
@@ -52,6 +54,7 @@ module cfg_core (
   output logic [11:0] bist_fail,
   output logic        intx,
   output logic [4:0]  pwd_freed_gray,
+  output logic [3:0]  read_freed_gray,
   output logic [15:0] disc_host_gray,
   output logic [15:0] disc_dev_gray,
   output logic [15:0] err_gray
@@ -223,6 +226,23 @@ module cfg_core (
     end else begin
       freed          <= freed_next;
       pwd_freed_gray <= freed_next ^ (freed_next >> 1);
+    end
+  end
+
+  // Host reads that have left the downstream non-posted queue, mod 16, held
+  // as the posted count is while pcix_if is in reset.
+  logic [3:0] read_freed;
+  logic [3:0] read_freed_next;
+
+  assign read_freed_next = (pcix_down ? (4'd0 - read_count) : read_freed) + {3'd0, read_release};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_freed      <= '0;
+      read_freed_gray <= '0;
+    end else begin
+      read_freed      <= read_freed_next;
+      read_freed_gray <= read_freed_next ^ (read_freed_next >> 1);
     end
   end
 

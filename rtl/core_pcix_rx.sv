@@ -40,7 +40,6 @@ module core_pcix_rx
   output logic [2:0]            n_hs,
   output logic                  n_ro,
   output logic                  n_ns,
-  input  logic                  n_full,
 
   // sequence table
   output logic [ENTRY_BITS-1:0] read_entry,
@@ -153,14 +152,8 @@ module core_pcix_rx
     end
   end
 
-  // Read request, straight to the queue. A read that finds the queue full
-  // waits here. This happens because pcix_if frees a failed sequence's record
-  // entry at its error message, while the request stays queued until its
-  // last piece is cut.
-  logic read_wait;
-
-  assign read_wait = head_read & n_full;
-
+  // Read request, straight to the queue. pcix_if counts the queue's entries,
+  // so a read it has accepted always finds room.
   assign n_addr  = head.addr;
   assign n_bytes = head.byte_count;
   assign n_dword = head.dword;
@@ -168,7 +161,7 @@ module core_pcix_rx
   assign n_hs    = head.hs;
   assign n_ro    = head.ro;
   assign n_ns    = head.ns;
-  assign n_push  = head_read & ~n_full;
+  assign n_push  = head_read;
 
   // ==========================================================================
   // Data intake
@@ -214,7 +207,7 @@ module core_pcix_rx
             slot    <= entry_slot(head.entry);
             entry   <= head.entry;
             pointer <= read_pointer;
-          end else if (!read_wait) begin
+          end else begin
             state <= RX_IDLE;
           end
         end

@@ -39,6 +39,7 @@ module order_queue #(
   input  logic               c_pop,
 
   output logic               n_any,
+  output logic [$clog2(N_DEPTH):0] n_used,
   output logic               empty
 );
 
@@ -157,6 +158,7 @@ module order_queue #(
   assign n_valid      = n_present & (((n_clear | n_stale) & n_first) != '0);
   assign n_expired    = (n_stale & n_first) != '0;
   assign n_any        = n_present;
+  assign n_used       = n_count;
   assign n_grow       = n_take & ~n_leave;
   assign n_shrink     = n_leave & ~n_take;
 

@@ -81,6 +81,7 @@ module pcix_if
   input  logic [11:0] bist_fail,
   input  logic        intx,
   input  logic [4:0]  pwd_freed_gray,
+  input  logic [3:0]  read_freed_gray,
   input  logic [15:0] disc_host_gray,
   input  logic [15:0] disc_dev_gray,
   input  logic [15:0] err_gray,
@@ -142,7 +143,7 @@ module pcix_if
   // Synchronizers
   // ==========================================================================
   localparam int STATUS_BITS = 19;
-  localparam int COUNT_BITS  = 53;
+  localparam int COUNT_BITS  = 57;
 
   logic [STATUS_BITS-1:0] status_async;
   logic [STATUS_BITS-1:0] status_sync;
@@ -150,7 +151,7 @@ module pcix_if
   logic [COUNT_BITS-1:0]  count_sync;
 
   assign status_async = {bist_fail, intx, bist_refused, bist_pass, bist_done, bist_busy, link_up, core_up};
-  assign count_async  = {err_gray, disc_dev_gray, disc_host_gray, pwd_freed_gray};
+  assign count_async  = {read_freed_gray, err_gray, disc_dev_gray, disc_host_gray, pwd_freed_gray};
 
   for (genvar i = 0; i < STATUS_BITS; i++) begin : gen_status_sync
     sync_cell #(.STAGES(2)) u_sync (
@@ -182,6 +183,7 @@ module pcix_if
   logic [15:0] disc_host_s;
   logic [15:0] disc_dev_s;
   logic [15:0] err_s;
+  logic [3:0]  read_freed_s;
 
   assign core_up_s      = status_sync[0];
   assign link_up_s      = status_sync[1];
@@ -195,6 +197,7 @@ module pcix_if
   assign disc_host_s    = count_sync[20:5];
   assign disc_dev_s     = count_sync[36:21];
   assign err_s          = count_sync[52:37];
+  assign read_freed_s   = count_sync[56:53];
 
   // ==========================================================================
   // Core and link events
@@ -385,6 +388,35 @@ module pcix_if
     .bist_req                     (bist_req)
   );
 
+  // ==========================================================================
+  // Host reads towards the device
+  // ==========================================================================
+  // A read keeps its entry of the core's downstream non-posted queue until
+  // its last piece is cut, which can be after its error message has freed
+  // its record entry. Reads are therefore also counted here against the
+  // queue's eight entries, restarting as the posted count does.
+  logic [3:0] read_taken_count;
+  logic [3:0] read_freed;
+  logic [3:0] reads_queued;
+  logic       read_queue_free;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_read_freed_binary
+    assign read_freed[i] = ^read_freed_s[3:i];
+  end
+
+  assign reads_queued    = read_taken_count - read_freed;
+  assign read_queue_free = reads_queued < 4'd8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken_count <= 4'd0;
+    end else if (!core_up_s) begin
+      read_taken_count <= read_freed;
+    end else if (record_allocate) begin
+      read_taken_count <= read_taken_count + 4'd1;
+    end
+  end
+
   pcix_target u_target (
     .clk                          (clk),
     .rst_n                        (rst_n),
@@ -425,6 +457,7 @@ module pcix_if
     .posted_slot_free             (posted_slot_free),
     .posted_taken                 (posted_taken),
     .record_full                  (record_full),
+    .read_queue_free              (read_queue_free),
     .record_free_index            (record_free_index),
     .record_allocate              (record_allocate),
     .record_requester             (record_allocate_requester),

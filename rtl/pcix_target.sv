@@ -56,6 +56,7 @@ module pcix_target
 
   // record of host sequences
   input  logic                  record_full,
+  input  logic                  read_queue_free,
   input  logic [HS_BITS-1:0]    record_free_index,
   output logic                  record_allocate,
   output logic [15:0]           record_requester,
@@ -280,7 +281,7 @@ module pcix_target
           end
 
         end else if (hit_memory) begin
-          if (core_ready && !record_full && hdr_ready) begin
+          if (core_ready && !record_full && read_queue_free && hdr_ready) begin
             // Split Response
             assert_trdy       = 1'b1;
             hdr_push          = 1'b1;
@@ -369,6 +370,8 @@ module pcix_target
       config_write = 1'b1;
     end
 
+    // The FIFO's room is tested only at the attribute phase. The core drains
+    // it faster than data phases fill it, and never stops while it is up.
     if (moved && !discard && (sink == SINK_POSTED || sink == SINK_COMPLETION || sink == SINK_WRITE_DWORD)) begin
       data_push = data_ready;
     end

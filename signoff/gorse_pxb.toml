@@ -145,10 +145,11 @@ from   = ["u_core.u_cfg_core.link_up", "u_core.u_cfg_core.intx",
           "u_core.u_cfg_core.bist_busy", "u_core.u_cfg_core.bist_done", "u_core.u_cfg_core.bist_pass",
           "u_core.u_cfg_core.bist_refused", "u_core.u_cfg_core.bist_fail",
           "u_core.u_cfg_core.pwd_freed_gray", "u_core.u_cfg_core.freed",
+          "u_core.u_cfg_core.read_freed_gray", "u_core.u_cfg_core.read_freed",
           "u_core.u_cfg_core.gen_counter*.count", "u_core.u_cfg_core.disc_host_gray",
           "u_core.u_cfg_core.disc_dev_gray", "u_core.u_cfg_core.err_gray"]
 to     = ["u_core.u_pcix_if.gen_status_sync*", "u_core.u_pcix_if.gen_count_sync*"]
-reason = "status bits are levels, and pcix_config shows the BRIDGE_STATUS bits other than link up only once all of them have held one value at three consecutive pcix_clk edges, while the core changes BIST pass and the fail mask only together with BIST done; the freed-slot, discard and error counts are Gray coded, step at most once per core cycle and reach their first stages within the 6 ns pointer bound"
+reason = "status bits are levels, and pcix_config shows the BRIDGE_STATUS bits other than link up only once all of them have held one value at three consecutive pcix_clk edges, while the core changes BIST pass and the fail mask only together with BIST done; the freed-slot, freed-read, discard and error counts are Gray coded, step at most once per core cycle and reach their first stages within the 6 ns pointer bound"
 
 # Link receive faults
 [[crossing]]
