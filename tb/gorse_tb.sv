@@ -3354,6 +3354,141 @@ module gorse_tb;
     finish_test();
   endtask
 
+  // ==========================================================================
+  // Test: host writes and split completions while a host read waits
+  // ==========================================================================
+  // The companion grants one non-posted credit and keeps it, so the failing
+  // read holds its queue entry for its later pieces after its error message,
+  // and the next host read finds the downstream non-posted queue full.
+  task automatic fill_down_queue(input string name, output int shorts[$], output int late);
+    int sizes[7] = '{1, 37, 64, 130, 256, 400, 512};
+    int failing;
+
+    u_link.adv_np_hdr = 1;
+    power_on();
+    configure();
+    u_link.hold_np_credits   = 1;
+    u_host.writes_pass_reads = 1;
+
+    note($sformatf("%s: a 3072-byte read that fails on its first piece, then seven short reads", name));
+    u_link.cpl_status_next = 1;
+    failing = u_host.read_block_nb(bar(32'h1_0000), 3072);
+    foreach (sizes[i])
+      shorts.push_back(u_host.read_block_nb(bar(32'h2_0000 + i * 32'h400 + i), sizes[i]));
+    `WAIT_FOR(u_host.seq_done.exists(failing), 50us, "the error message of the 3072-byte read")
+    check(u_host.seq_done.exists(failing) && u_host.seq_final[failing].error &&
+          u_host.seq_final[failing].message == SCM_COMPLETER_ERROR,
+          "3072-byte read failed by UR did not end with a completer error message");
+
+    note($sformatf("%s: a host read after the error message, with the non-posted queue full", name));
+    late = u_host.read_block_nb(bar(32'h3_0000), 128);
+    #2us;
+  endtask
+
+  task automatic reads_served(string name, int shorts[$], int late);
+    `WAIT_FOR(u_host.seq_done.exists(late), 100us, "the host read issued after the error message")
+    check(u_host.seq_done.exists(late) && !u_host.seq_final[late].error,
+          $sformatf("%s: host read issued after the error message did not complete with data", name));
+    foreach (shorts[i]) begin
+      `WAIT_FOR(u_host.seq_done.exists(shorts[i]), 50us, $sformatf("short read %0d", i))
+      check(u_host.seq_done.exists(shorts[i]) && !u_host.seq_final[shorts[i]].error,
+            $sformatf("%s: short read %0d did not complete with data", name, i));
+    end
+  endtask
+
+  task automatic test_np_wait_passing();
+    byte unsigned data[$];
+    int           shorts[$];
+    int           late;
+    int           dtg;
+    int unsigned  down0;
+    realtime      t0;
+    string        missing;
+
+    fill_down_queue("np_wait_passing", shorts, late);
+
+    // write and device read behind the waiting host read
+    note("np_wait_passing: a 300-byte host write and a 200-byte device read, non-posted credit held");
+    make_bytes(300, 8'h59, data);
+    down0 = sb.bytes_down_posted;
+    t0    = $realtime;
+    void'(u_host.write_block_nb(bar(32'h4_0103), data));
+    dtg = u_link.read_bytes(HOST_DMA + 32'h5044, 200);
+    while ($realtime - t0 < 20us && !(sb.bytes_down_posted - down0 >= 300 && u_link.dev_read_done.exists(dtg)))
+      @(posedge pcix_clk);
+    note($sformatf("np_wait_passing: %0d bytes of MWr and %0s CplD at the device after %0.1f us",
+                   sb.bytes_down_posted - down0, u_link.dev_read_done.exists(dtg) ? "the" : "no",
+                   ($realtime - t0) / 1us));
+    check(u_link.hold_np_credits && !u_host.seq_done.exists(late),
+          "host read after the error message completed while the non-posted credit was held");
+    missing = "";
+    if (sb.bytes_down_posted - down0 < 300)
+      missing = $sformatf("the MWr of the 300-byte host write (%0d bytes arrived)", sb.bytes_down_posted - down0);
+    if (!u_link.dev_read_done.exists(dtg))
+      missing = {missing, (missing == "") ? "" : " and ", "the CplD of the 200-byte device read"};
+    check(missing == "", $sformatf("%s did not reach the device within 20 us with the non-posted credit held",
+                                   missing));
+
+    // credit back 60 us after the write
+    wait_ns(60us - ($realtime - t0));
+    note("np_wait_passing: non-posted credit returned");
+    u_link.hold_np_credits = 0;
+    reads_served("np_wait_passing", shorts, late);
+    u_link.wait_dev_read(dtg);
+    finish_test();
+  endtask
+
+  // ==========================================================================
+  // Test: data of host writes and split completions while a host read waits
+  // ==========================================================================
+  task automatic test_np_wait_data();
+    bit [31:0]    waddr[3] = '{32'h4_0103, 32'h4_1236, 32'h4_2ffe};
+    int           wlen[3]  = '{300, 600, 150};
+    bit [31:0]    raddr[3] = '{HOST_DMA + 32'h5044, HOST_DMA + 32'h6102, HOST_DMA + 32'h7011};
+    int           rlen[3]  = '{128, 512, 333};
+    byte unsigned data[3][$];
+    int           shorts[$];
+    int           late;
+    int           dtg[3];
+    int           wrong;
+
+    fill_down_queue("np_wait_data", shorts, late);
+
+    // three writes and three device reads behind the waiting host read
+    note("np_wait_data: three host writes and three device reads, non-posted credit held for 20 us");
+    foreach (waddr[i]) begin
+      make_bytes(wlen[i], 8'h59 + i, data[i]);
+      void'(u_host.write_block_nb(bar(waddr[i]), data[i]));
+    end
+    foreach (raddr[i])
+      dtg[i] = u_link.read_bytes(raddr[i], rlen[i]);
+    #20us;
+    note("np_wait_data: non-posted credit returned");
+    u_link.hold_np_credits = 0;
+    reads_served("np_wait_data", shorts, late);
+    foreach (dtg[i]) begin
+      `WAIT_FOR(u_link.dev_read_done.exists(dtg[i]), 50us, $sformatf("device read %0d", i))
+      check(u_link.dev_read_done.exists(dtg[i]) && u_link.dev_read_final[dtg[i]].status == CS_SC &&
+            u_link.dev_read_final[dtg[i]].received == rlen[i],
+            $sformatf("device read of %0d bytes at %h did not complete with all its data", rlen[i], raddr[i]));
+    end
+    drain();
+
+    // every written byte at the device
+    foreach (waddr[i]) begin
+      wrong = -1;
+      foreach (data[i][k])
+        if (u_link.mem_byte(dev_addr(waddr[i] + k)) != data[i][k]) begin
+          wrong = k;
+          break;
+        end
+      check(wrong < 0, $sformatf("byte %0d of the %0d-byte host write at %h is %h at the device, the host wrote %h",
+                                 wrong, wlen[i], waddr[i], u_link.mem_byte(dev_addr(waddr[i] + wrong)),
+                                 data[i][(wrong < 0) ? 0 : wrong]));
+    end
+    finish_test();
+  endtask
+
   // bus trace for debugging, one line per busy PCI-X clock
   bit busmon;
   always @(posedge pcix_clk)
@@ -3404,6 +3539,8 @@ module gorse_tb;
       "reset_link_queued":     test_reset_link_queued();
       "reset_pcix_queued":     test_reset_pcix_queued();
       "posted_headers_full":   test_posted_headers_full();
+      "np_wait_passing":       test_np_wait_passing();
+      "np_wait_data":          test_np_wait_data();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -3441,6 +3578,8 @@ module gorse_tb;
       "reset_link_queued":     return 250us;
       "reset_pcix_queued":     return 100us;
       "posted_headers_full":   return 100us;
+      "np_wait_passing":       return 250us;
+      "np_wait_data":          return 250us;
       default:                 return 1000us;
     endcase
   endfunction

@@ -66,6 +66,7 @@ module pcix_host
   int unsigned next_sc_count     = 0;   // byte count of the next split completion, 0 for the owed count
   int          abort_phase       = -1;  // Target-Abort on this data phase of the next accepted bridge write
                                         // or split completion, -1 for none
+  bit          writes_pass_reads = 0;   // a queued memory write goes ahead of a retried read
 
   // ==========================================================================
   // Memory
@@ -1177,6 +1178,8 @@ module pcix_host
     if (t.ending == END_RETRY) begin
       retries_taken++;
       op_hold = retry_backoff;
+      if (writes_pass_reads && t.cmd inside {PX_MRD_BLOCK, PX_MRD_DWORD})
+        write_ahead();
       return;
     end
 
@@ -1245,6 +1248,21 @@ module pcix_host
       return;
     end
     finish_op(t, rdata);
+  endfunction
+
+  // The first queued memory write moves to the head. It passes only reads,
+  // so posted writes keep their own order.
+  function automatic void write_ahead();
+    for (int i = 1; i < op_q.size(); i++)
+      if (op_q[i].cmd inside {PX_MWR_BLOCK, PX_MWR}) begin
+        px_txn w  = op_q[i];
+        int    id = op_id_q[i];
+        op_q.delete(i);
+        op_id_q.delete(i);
+        op_q.push_front(w);
+        op_id_q.push_front(id);
+        return;
+      end
   endfunction
 
   function automatic void finish_op(px_txn t, bit [31:0] rdata);
