@@ -46,8 +46,9 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_b
 # ---------------------------------------------------------------- bench
 # Memory BIST against an injected bank fault, the link pads under test mode,
 # and directed cases of resets, BIST, split completions, failed completions,
-# credits after a link restart, queued reads, the initiator's bus phases and
-# a full posted-header FIFO
+# credits after a link restart, queued reads, the initiator's bus phases, a
+# full posted-header FIFO and host traffic behind a read that must wait for
+# the downstream non-posted queue
 [[extra_bench]]
 top      = "gorse_tb"
 files    = ["tb/tb_pkg.sv", "tb/ref_model.sv", "tb/scoreboard.sv", "tb/pcix_host.sv",
@@ -57,7 +58,7 @@ plusargs = ["+test=bist_fault", "+test=scan_mode", "+test=tag_sessions", "+test=
             "+test=poisoned_tag", "+test=credit_restart_posted", "+test=credit_restart_np",
             "+test=irdy_single", "+test=abort_last_phase", "+test=ro_read_order", "+test=posted_count_reset",
             "+test=read_after_error", "+test=reset_link_queued", "+test=reset_pcix_queued",
-            "+test=posted_headers_full"]
+            "+test=posted_headers_full", "+test=np_wait_passing", "+test=np_wait_data"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]
