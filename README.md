@@ -40,14 +40,14 @@ transmit window and the own clock check.
 
 Each defect in the table below broke a rule of the interface specification, the PCIe or PCI-X ordering
 rules or the requirements, for inputs that the interface specification allows. Each has a directed
-bench run, an extra bench run of the mutants and coverage checks, that failed on the RTL of release 1.1
-with the line given and passes on the RTL of commit 562f92a, beside all 17 earlier runs (28 of 28 at
-commit 562f92a). The BIST status crossing and the Gray counts cannot be shown by RTL simulation, so
+bench run, an extra bench run of the mutants and coverage checks, that failed with the line given on the
+RTL of release 1.1 (the two `np_wait` runs on that of commit d20f4c8, whose first mend of the dropped read
+held the read in the core) and passes on the current RTL, beside all 17 earlier runs. The BIST status crossing and the Gray counts cannot be shown by RTL simulation, so
 they have a proof and a placement check instead.
 
 | Defect | Mend | Run or check, and its failure before the mend |
 |---|---|---|
-| A host read accepted after another read's error message was dropped when the downstream non-posted queue was full | `core_pcix_rx` holds the read until the queue has room (`n_full` connected) | `read_after_error`: timed out waiting for the host read issued after the error message |
+| A host read accepted after another read's error message found the downstream non-posted queue full and was dropped, or, held in the core, kept later host writes and split completions behind it, whose words were lost once the data FIFO filled | `pcix_if` counts host reads against the queue's eight entries (a Gray count of reads that left it crosses from `cfg_core`) and the target retries a read while eight are queued; `core_pcix_rx` never waits | `read_after_error`: timed out waiting for the host read issued after the error message; `np_wait_passing`: the MWr of the 300-byte host write (0 bytes arrived) and the CplD of the 200-byte device read did not reach the device within 20 us with the non-posted credit held; `np_wait_data`: MWr at 83040100 byte 64 is 8f, the host wrote 9a |
 | A piece failed by a completion that does not end its request (poisoned, or a packet of the wrong length) gave its tag back while the device still owed the rest | `tlp_rx` counts such a completion against its piece and releases the tag at the last completion; interface 6.6 states the count | `poisoned_tag`: bridge reused tag 00 while it is open |
 | After a link reset, credit freed before the INIT packets was returned on top of them | `tlp_tx` holds its credit counters at their initial values until the INIT packets are sent | `credit_restart_posted`, `credit_restart_np`: bridge offers 20 class 0 (12 class 1) headers, more than its 16 (8) |
 | Reads queued at a short reset of the other domain kept the link from returning, or gave their data to new host reads | queued reads carry a stale flag while the other domain is down and are closed whatever the pulse length or the writes ahead; such a device read returns no credit | `reset_link_queued`: timed out waiting for INIT packets after an 80 ns `lnk_rst_n`; `reset_pcix_queued`: host got a byte of its read before the device returned it |
@@ -178,8 +178,6 @@ now reads:
 - The bridge has no completion timeout. A piece whose device never sends its last completion keeps its
   tag and sequence-table entry until the link restarts, and since the tag now waits for the last
   completion of a failed piece, the host's error message for such a piece waits with it.
-- A host read that finds the downstream non-posted queue full waits in the core, and host memory
-  commands behind it wait in the header FIFO until an entry frees (interface 7.2).
 - A locked completion type is handled as a poisoned one, but no bench run sends one.
 - The status proof models the BIST engine, not `mbist` itself, and does not cover `DISCARD_COUNT` and
   `ERROR_COUNT`, which rely on the 6 ns pointer bound. Link up is read straight from its synchronizer,
