@@ -91,7 +91,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {![llength $misses] && ![llength $slow_clock_pins]} {
     puts "ports: no output under the hold margin of $port_hold_margin ns, no clock pin over $clock_slew_limit ns"
     save_stage
-    return
+    exit
 }
 
 # ----------------------------------------------------------------------------
