@@ -68,3 +68,53 @@ The mutants read 96.7% and 95.0% (90.0% and 95.0% by the bench's own runs alone)
 lines and 97.55% of branches, with the two survivors of release 1.1 and their reasons in
 ``signoff/pending``. ``make formal`` passes, its two bad inputs failing as they must, and the placement
 check's bad-input case ``pointer_bound`` now reports 57 problems, the four new stages included.
+
+3 Layout
+========
+
+``make layout FLOW_THREADS=14`` started at 10:30 in a clean clone of commit c8fb558 with an empty build
+folder. It stopped at 13:13 in the port stage, which found no output under its hold margin and no clock
+pin over its slew limit, and then failed on its early end::
+
+    ports: no output under the hold margin of 0.05 ns, no clock pin over 0.18 ns
+    Error: ports.tcl, 95 invoked "return" outside of a proc.
+
+Commit cf543e3 ends the stage with ``exit`` there. The same command in the same clone at cf543e3 found
+every earlier stage's inputs unchanged, ran the port stage again (13:14 to 13:15, no edit) and wrote the
+filled GDS at 13:19, 2 hours 49 minutes after the start. Detailed route needed two antenna rounds (60
+and 7 diodes), the ECO three (122, 16 and 3), and the first sizing stage one (2). Stage reports, slow
+corner for setup, fast for hold:
+
++-----------------------------------------------+----------------------+----------------------+
+| Stage                                         | r33                  | r35                  |
++===============================================+======================+======================+
+| Global route, ``core_clk`` / ``pcix_clk``     | -3.435 / -0.992 ns   | -0.181 / -0.113 ns   |
+| setup before repair                           |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+| Global route, after repair                    | +0.204 / -0.013 ns   | +0.117 / +0.009 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| Global-route overflow                         | 0                    | 0                    |
++-----------------------------------------------+----------------------+----------------------+
+| Routed and extracted, before the ECO          | -2.768 / -2.249 ns   | -2.486 / -1.834 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| Hold buffers of the ECO                       | 3,918                | 3,818                |
++-----------------------------------------------+----------------------+----------------------+
+| Delay cells of ``flow/port_hold.tcl``         | 11                   | 3                    |
++-----------------------------------------------+----------------------+----------------------+
+| Before the first sizing stage                 | -0.296 / -0.305 ns   | -1.564 / -0.607 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| After the second sizing stage                 | +0.406 / +0.361 ns   | +0.374 / +0.148 ns   |
++-----------------------------------------------+----------------------+----------------------+
+| Skew stage: ``core_clk`` registers at slow,   | 0.600 / 0.393 ns     | 0.563 / 0.436 ns     |
+| before / after (stage's own extraction)       |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+| Skew stage: ``lnk_rx_clk`` registers, before  | 0.734 / 0.510 ns     | 0.507 / 0.383 ns     |
+| / after                                       |                      |                      |
++-----------------------------------------------+----------------------+----------------------+
+
+The sizing stages left ``pcix_clk`` at +0.148 ns, under their 0.35 ns margin for fill. The path is a
+FIFO word path under its 8 ns bound, from ``u_fifo_c2p_rd`` word 1 to ``u_pcix_if.ad_out[31]``, with two
+long nets that the sizer cannot mend by cell size (0.185 pF on a ``sg13g2_nor2_2`` at 1.195 ns of slew,
+and 0.271 pF on a ``sg13g2_nor2b_2`` at 1.741 ns, on the first sizing stage's extraction). The skew stage
+met 0.436 ns for ``core_clk`` on its own extraction, without its stop, and the port stage had nothing to
+do.

@@ -128,7 +128,7 @@ reason = "the core applies the outcome of a PCI-X or link reset alone from two-s
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_pcix_if.u_config.link_disable", "u_core.u_pcix_if.u_config.master_enable",
-          "u_core.u_pcix_if.gen_gray"]
+          "u_core.u_pcix_if.gen_gray", "u_core.u_pcix_if.generation"]
 to     = ["u_core.u_cfg_core.u_sync_*", "u_core.u_cfg_core.gen_sync_gen*"]
 reason = "LINK_DISABLE and Bus Master Enable are quasi-static levels that change only on a configuration write, and the tag generation is Gray coded and steps by one at each core reset or link restart"
 
