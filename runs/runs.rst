@@ -160,6 +160,13 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | sign-off and      |         |          |        |          |     | hand-off passes      |
 |     |                           |          | hand-off          |         |          |        |          |     |                      |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r35 | `r35_read_retry`_         | c8fb558, | GDS from an empty | +0.406  | 0        | +0.055 | 0        | 0   | host read retried on |
+|     |                           | cf543e3, | build folder (one |         |          |        |          |     | PCI-X; SIGNOFF OPEN  |
+|     |                           | 34fa04b  | stop at the port  |         |          |        |          |     | on pending rows      |
+|     |                           |          | stage); sign-off  |         |          |        |          |     | only; every own      |
+|     |                           |          | and hand-off      |         |          |        |          |     | check and hand-off   |
+|     |                           |          |                   |         |          |        |          |     | passes               |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -180,3 +187,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r31_tx_clock_delay: r31_tx_clock_delay.rst
 .. _r32_release: r32_release.rst
 .. _r33_rtl_mends: r33_rtl_mends.rst
+.. _r35_read_retry: r35_read_retry.rst
