@@ -197,7 +197,17 @@ alone on the final netlist::
     SCAN PASS 8 chains, longest 2250, 5351 bits checked
 
 ``make handoff HANDOFF_FLOW=/var/cache/...`` (the flow folder by its own path, so that nothing is signed
-off or rebuilt) then gave "HANDOFF PASS 16 views, LEF and 3 Liberty models loaded back".
+off or rebuilt) then gave "HANDOFF PASS 16 views, LEF and 3 Liberty models loaded back", and ``make handoff-sims`` the
+same way, beside the end of sign-off, passed from 14:14 to 14:47::
+
+    SCAN SDF PASS slow_1p08V_125C: 8 chains, longest 2250, 5350 flush bits checked, 12841 captured bits checked, 0 timing-check messages
+    SCAN SDF PASS fast_1p32V_m40C: (the same figures)
+    BIST SDF PASS slow_1p08V_125C: 12 banks, after 43.9 us, BRIDGE_STATUS 0000001a, 0 timing-check messages
+    BIST SDF PASS fast_1p32V_m40C: 12 banks, after 43.9 us, BRIDGE_STATUS 0000001a, 0 timing-check messages
+    BIST SDF PASS slow_1p08V_125C: bank hsc2 stuck, reported alone, after 43.9 us, BRIDGE_STATUS 0040000a, 0 timing-check messages
+
+Each line also says that 165 synchronizer first stages are left unchecked, as the timed simulations
+leave them.
 
 The stricter copy of the kit's antenna deck (written at run time as 'signoff help closing' gives it; 28
 minutes) marks gates at 13 places in r35's GDS, each on Metal2 or Metal3 and every layer above
@@ -227,3 +237,6 @@ are flip-flop inputs of bank pwd0's collar, and two were not traced:
 
 The one inside bank hsc3 at 242.4 is over the 220 that the command's closing notes let stand. Sign-off's
 antenna check and the kit's own deck pass every one of them. No diode was added for them.
+
+Not run on r35: the layout and hand-off bad-input cases (``make layout-cases``, ``make handoff-cases``)
+and ``make pads-doc`` (the pad ring is unchanged).

@@ -16,9 +16,8 @@ commit cf543e3, which mends it and reran only the port stage and the final stage
 `make signoff FLOW_THREADS=14 THREADS=14` at commit 34fa04b, which lists one crossing name that
 synthesis produced. Its verdict line is **SIGNOFF OPEN**: 27 checks pass, and two are open only on items
 of the pending list (the bidirectional pads' load and the command's top-layer count, a `tool:` row).
-Every own check passes and `make handoff` passes with 16 views; the timed scan and BIST simulations
-of r35's netlist were still running when this was written, and the Scan and Memory BIST rows below give
-r34's. `runs/signoff.csv` is r35's record.
+Every own check passes, `make handoff` passes with 16 views, and the timed scan and BIST simulations
+pass. `runs/signoff.csv` is r35's record.
 
 ![Routed layout of run r35](runs/route_r35.png)
 
@@ -80,8 +79,8 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 106.1 ps at typical (none over 150 ps); `core_clk` register arrival 2.491 to 2.979 ns at slow, skew 0.487 ns at slow, 0.304 ns at typical, 0.200 ns at fast; `lnk_rx_clk` skew 0.383, 0.345 and 0.468 ns; port groups within 0.36 ns at every corner; bank offset 0.12 to 0.28 ns, banks early by design (own check, sign-off's extraction) | met | r35, 34fa04b |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r35, 34fa04b |
 | Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.149 ns, shift hold +0.055 ns | met | r35, 34fa04b |
-| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,238 cells; zero-delay shift of 5,274 bits passes; SDF shift and capture at slow and fast pass (5,273 flush and 12,886 captured bits) with no timing-check message | met | r34, 1af5cb7 |
-| Memory BIST | March C- over twelve banks from the configuration register | with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r34, 1af5cb7 |
+| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,250 cells; zero-delay shift of 5,351 bits passes; SDF shift and capture at slow and fast pass (5,350 flush and 12,841 captured bits) with no timing-check message | met | r35, 34fa04b |
+| Memory BIST | March C- over twelve banks from the configuration register | with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r35, 34fa04b |
 | Starting core utilization | 52% | 52.3% at the floorplan, 63.5% final | met | r35, 34fa04b |
 | Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r35, 34fa04b |
 | Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,834 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r35, 34fa04b |
