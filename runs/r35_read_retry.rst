@@ -238,5 +238,14 @@ are flip-flop inputs of bank pwd0's collar, and two were not traced:
 The one inside bank hsc3 at 242.4 is over the 220 that the command's closing notes let stand. Sign-off's
 antenna check and the kit's own deck pass every one of them. No diode was added for them.
 
-Not run on r35: the layout and hand-off bad-input cases (``make layout-cases``, ``make handoff-cases``)
-and ``make pads-doc`` (the pad ring is unchanged).
+The bad-input cases ran on r35's layout and views after sign-off. ``make layout-cases``: each of the eight
+cases was stopped by its check (for example "FAIL  clocks: core_clk skew 2.620 ns at slow_1p08V_125C over
+its 0.50 ns budget" and "FAIL  top_layer: 1 problems: _00000_ has a wire on TopMetal2").
+``make handoff-cases`` caught all three::
+
+    bad input caught: hsc2 reported
+    bad input caught: u_core.u_order_down.gen_p_store[8].entry[48]$_DFF_P_ 39.8 ns late, 40 ns scan-data setup
+    bad input caught: slow delays in the fast model, typical model cut short
+
+CI on a clean clone of e7c999f, which holds this run's record, passed in 26 minutes 41 seconds. Not run
+on r35: ``make pads-doc`` (the pad ring is unchanged).

@@ -94,7 +94,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r35, 34fa04b |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r35, 34fa04b; r32 at 244a822 |
 | Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r35, 34fa04b |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 21 extra runs (BIST fault, scan mode and 19 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.48% of lines, 97.55% of branches | met | r35, 34fa04b (and CI at a5bf2fa) |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 21 extra runs (BIST fault, scan mode and 19 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.48% of lines, 97.55% of branches | met | r35, 34fa04b (and CI at e7c999f) |
 | Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r35, 34fa04b |
 
 ## Status
