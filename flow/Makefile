@@ -122,7 +122,7 @@ $(FLOW_BUILD)/scan.inputs:      $(FLOORPLAN_ODB) $(FLOW_COMMON) $(FLOW_SCAN_TCL)
 $(FLOW_BUILD)/pdn.inputs:       $(SCAN_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/pdn.tcl
 $(FLOW_BUILD)/place.inputs:     $(PDN_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/stitch.tcl $(FLOW_ROOT)/flow/spares.tcl $(FLOW_ROOT)/flow/ties.tcl
 $(FLOW_BUILD)/cts.inputs:       $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/clock_trunk.tcl
-$(FLOW_BUILD)/groute.inputs:    $(CTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/groute.tcl
+$(FLOW_BUILD)/groute.inputs:    $(CTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/groute.tcl $(FLOW_ROOT)/flow/bank_diodes.tcl
 $(FLOW_BUILD)/route.inputs:     $(GROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/extract.inputs:   $(ROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
 $(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_hold.tcl $(FLOW_ROOT)/flow/eco_route.tcl \

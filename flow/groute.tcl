@@ -14,6 +14,13 @@ foreach {layer adjustment} $layer_adjustments {
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at the banks
+# ----------------------------------------------------------------------------
+source flow/bank_diodes.tcl
+protect_bank_inputs
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Overflow is judged here, before any detailed route: the database is saved
