@@ -167,6 +167,14 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          | and hand-off      |         |          |        |          |     | check and hand-off   |
 |     |                           |          |                   |         |          |        |          |     | passes               |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r36 | `r36_bank_diodes`_        | b03a569  | GDS from r35's    | +0.373  | 0        | +0.118 | 0        | 0   | a diode at each bank |
+|     |                           |          | clock-tree        |         |          |        |          |     | input that logic     |
+|     |                           |          | database, no      |         |          |        |          |     | drives; SIGNOFF OPEN |
+|     |                           |          | stop; sign-off    |         |          |        |          |     | on pending rows      |
+|     |                           |          | and hand-off      |         |          |        |          |     | only; stricter       |
+|     |                           |          |                   |         |          |        |          |     | antenna deck: worst  |
+|     |                           |          |                   |         |          |        |          |     | 200.5 (r35: 242.4)   |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -188,3 +196,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r32_release: r32_release.rst
 .. _r33_rtl_mends: r33_rtl_mends.rst
 .. _r35_read_retry: r35_read_retry.rst
+.. _r36_bank_diodes: r36_bank_diodes.rst

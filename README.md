@@ -9,17 +9,15 @@ stages, commit 5d028d4). After release 1.1, ten defects of the RTL and one of th
 found at the chip's pins, were mended (section "Mends after release 1.1"), and the synthesized netlist leaves out ABC's buffers, so that it meets
 sign-off's size check of 48,000 cells (1.5 times the plan of 32,000).
 
-**The design is not signed off.** The layout of record is run r35 (runs/r35_read_retry.rst), the
-layout of the current sources: `make layout FLOW_THREADS=14` from an empty build folder of a clean clone
-of commit c8fb558, which stopped at the port stage on a fault of that stage, then in the same clone at
-commit cf543e3, which mends it and reran only the port stage and the final stage, and
-`make signoff FLOW_THREADS=14 THREADS=14` at commit 34fa04b, which lists one crossing name that
-synthesis produced. Its verdict line is **SIGNOFF OPEN**: 27 checks pass, and two are open only on items
-of the pending list (the bidirectional pads' load and the command's top-layer count, a `tool:` row).
-Every own check passes, `make handoff` passes with 16 views, and the timed scan and BIST simulations
-pass. `runs/signoff.csv` is r35's record.
+**The design is not signed off.** The layout of record is run r36 (runs/r36_bank_diodes.rst), the
+layout of the current sources: `make layout FLOW_THREADS=14` in a clean clone of commit b03a569, which
+found run r35's databases up to the clock tree unchanged and ran every stage from global route on, and
+`make signoff FLOW_THREADS=14 THREADS=14` in the same clone. Its verdict line is **SIGNOFF OPEN**: 27
+checks pass, and two are open only on items of the pending list (the bidirectional pads' load and the
+command's top-layer count, a `tool:` row). Every own check passes, `make handoff` passes with 16 views,
+and the timed scan and BIST simulations pass. `runs/signoff.csv` is r36's record.
 
-![Routed layout of run r35](runs/route_r35.png)
+![Routed layout of run r36](runs/route_r36.png)
 
 ## Release 1.1
 
@@ -65,37 +63,37 @@ after a termination on the data phase that the bridge meant as its last, so ever
 ## Targets
 
 The table gives each target of the requirements with the figure measured on the final layout of run
-r35 (runs/r35_read_retry.rst: the flow from an empty build folder at commit c8fb558, its port and final
-stages at cf543e3, sign-off at 34fa04b) unless another run or commit is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
+r36 (runs/r36_bank_diodes.rst: the flow from global route on and sign-off at commit b03a569, on r35's
+databases up to the clock tree) unless another run or commit is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
 specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C unless marked.
 
 | Target | Specification | Measured | Status | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst `core_clk` path +0.406 ns (`u_tlp_tx.drained_entry` to `u_seq_table`), worst FIFO word path +0.149 ns under its 8 ns bound (`u_fifo_c2p_rd` to `u_pcix_if.ad_out[31]`, func, shift and bist) | met | r35, 34fa04b |
-| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.055 ns at fast, into bank hsc1's `A_DIN[62]` (func and shift) | met | r35, 34fa04b |
-| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.175 ns (`pcix_irdy_n`); delay cells at the pad inputs of `pcix_par` (two) and `pcix_perr_n` from `flow/port_hold.tcl`, none from the port stage | met | r35, 34fa04b |
-| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off, 0.359 ns at slow); port group 2.761 to 3.103 ns at slow (own check) | met | r35, 34fa04b |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.187 ns and hold +0.349 ns at slow, +0.214 and +0.541 ns at typical, +0.273 and +0.692 ns at fast | met | r35, 34fa04b |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 106.1 ps at typical (none over 150 ps); `core_clk` register arrival 2.491 to 2.979 ns at slow, skew 0.487 ns at slow, 0.304 ns at typical, 0.200 ns at fast; `lnk_rx_clk` skew 0.383, 0.345 and 0.468 ns; port groups within 0.36 ns at every corner; bank offset 0.12 to 0.28 ns, banks early by design (own check, sign-off's extraction) | met | r35, 34fa04b |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r35, 34fa04b |
-| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.149 ns, shift hold +0.055 ns | met | r35, 34fa04b |
-| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,250 cells; zero-delay shift of 5,351 bits passes; SDF shift and capture at slow and fast pass (5,350 flush and 12,841 captured bits) with no timing-check message | met | r35, 34fa04b |
-| Memory BIST | March C- over twelve banks from the configuration register | with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r35, 34fa04b |
-| Starting core utilization | 52% | 52.3% at the floorplan, 63.5% final | met | r35, 34fa04b |
-| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r35, 34fa04b |
-| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 63,834 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r35, 34fa04b |
-| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.55%, VSS 0.45% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r35, 34fa04b |
-| Current density | under 70% of the technology LEF's limit | 27.5% of the LEF limit at worst (Metal1) | met | r35, 34fa04b |
-| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 141.3 um of one | met | r35, 34fa04b |
-| Decaps | one in every row gap that holds one | 24,908 of 24,908 row gaps wide enough hold one | met | r35, 34fa04b |
-| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule aim at a 0.35 ns setup margin for it, which the FIFO word path misses. Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.406 ns) keeps about 0.086 ns and the worst FIFO word path (+0.149 ns) about 0.03 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r35, 34fa04b |
-| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted | met | r35, 34fa04b |
-| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r35, 34fa04b |
-| Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r35, 34fa04b |
-| Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r35, 34fa04b; r32 at 244a822 |
-| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r35, 34fa04b |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 21 extra runs (BIST fault, scan mode and 19 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.48% of lines, 97.55% of branches | met | r35, 34fa04b (and CI at e7c999f) |
-| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r35, 34fa04b |
+| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst `core_clk` path +0.373 ns (`u_seq_table.accepted` to `u_seq_table.down_piece_addr`), worst FIFO word path +0.396 ns under its 8 ns bound (`u_fifo_c2p_rd` to `u_pcix_if.ad_out[23]`, func, shift and bist) | met | r36, b03a569 |
+| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.118 ns at fast, into the scan input of `u_tlp_rx.h_has_data` (func and shift) | met | r36, b03a569 |
+| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.154 ns (`pcix_irdy_n`); delay cells at the pad inputs of `pcix_par` and `pcix_perr_n` from `flow/port_hold.tcl`, none from the port stage | met | r36, b03a569 |
+| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off, 0.386 ns at slow); port group 2.777 to 3.124 ns at slow (own check) | met | r36, b03a569 |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.183 ns and hold +0.314 ns at slow, +0.206 and +0.520 ns at typical, +0.264 and +0.680 ns at fast | met | r36, b03a569 |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 122.6 ps at typical (none over 150 ps); `core_clk` register arrival 2.615 to 3.003 ns at slow, skew 0.388 ns at slow, 0.258 ns at typical, 0.194 ns at fast; `lnk_rx_clk` skew 0.364, 0.351 and 0.459 ns; port groups within 0.35 ns at every corner; bank offset 0.16 to 0.39 ns, banks early by design (own check, sign-off's extraction) | met | r36, b03a569 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r36, b03a569 |
+| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.396 ns, shift hold +0.118 ns | met | r36, b03a569 |
+| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,250 cells; zero-delay shift of 5,351 bits passes; SDF shift and capture at slow and fast pass (5,350 flush and 12,841 captured bits) with no timing-check message | met | r36, b03a569 |
+| Memory BIST | March C- over twelve banks from the configuration register | with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r36, b03a569 |
+| Starting core utilization | 52% | 52.3% at the floorplan, 63.8% final | met | r36, b03a569 |
+| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r36, b03a569 |
+| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 64,342 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r36, b03a569 |
+| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.55%, VSS 0.45% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r36, b03a569 |
+| Current density | under 70% of the technology LEF's limit | 26.9% of the LEF limit at worst (Metal1) | met | r36, b03a569 |
+| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 141.7 um of one | met | r36, b03a569 |
+| Decaps | one in every row gap that holds one | 24,884 of 24,884 row gaps wide enough hold one | met | r36, b03a569 |
+| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule aim at a 0.35 ns setup margin for it, which every path keeps. Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.373 ns) keeps about 0.05 ns and the worst FIFO word path (+0.396 ns) about 0.28 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r36, b03a569 |
+| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, and the antenna check; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. The stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs at cumulative ratios of 200.5 and 200.4, under the 220 that the notes let stand, and no gate in a bank, since every bank input pin that logic drives has a diode in front of it (`flow/bank_diodes.tcl`) | met | r36, b03a569 |
+| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r36, b03a569 |
+| Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r36, b03a569 |
+| Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r36, b03a569; r32 at 244a822 |
+| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r36, b03a569 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 21 extra runs (BIST fault, scan mode and 19 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.48% of lines, 97.55% of branches | met | r36, b03a569 (and CI at e7c999f) |
+| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r36, b03a569 |
 
 ## Status
 
@@ -103,31 +101,29 @@ Closed: the RTL with its bench, reference model, protocol models, mutants and co
 for the func, shift and bist modes; the flow from synthesis through scan, the placed clock trunk with
 clock gates at their registers, global and detailed routing, the routed-database ECO with delay cells at
 the pad inputs of outputs that hold repair leaves, two sizing stages on corner-scaled extractions, the
-skew stage with its setup rule and the delay on the forwarded link clock, antenna repair, decaps, seal
+skew stage with its setup rule and the delay on the forwarded link clock, antenna diodes at the banks'
+input pins and antenna repair, decaps, seal
 ring and fill to a GDS on the frozen outline; the hand-off views (`make handoff`, 16 views, LEF and three
 Liberty models loaded back) with the timed scan and BIST simulations of the final netlist, and the
 generated pad list; the port stage for outputs short of hold and clock pins over their slew. At the RTL
 level, the eleven mends after release 1.1 with their bench runs, the status proof and the pointer-bound
-check. In r35 every sign-off check passes but the two items listed below, and every own check passes.
+check. In r36 every sign-off check passes but the two items listed below, and every own check passes.
 
 Open:
 
-- A layout from an empty build folder with no stop. r35's flow stopped once, at the port stage, whose
-  early end failed when it had nothing to do (mended at cf543e3), and its sign-off ran at 34fa04b after a
-  crossing name was listed. No release was tagged.
+- A layout from an empty build folder with no stop. r36 ran the stages from global route on without a
+  stop, on r35's databases up to the clock tree; r35's flow, from an empty build folder, stopped once at
+  the port stage (mended at cf543e3). No release was tagged.
 - The ECO stage's `flow/port_hold.tcl` finds a pad by its instance name and so cannot give a delay cell
   to an output of a bus (`pcix_cbe_n[3]` in r33). The port stage catches such outputs later. The ECO
   stage was left as it is.
-- The FIFO word path into `u_pcix_if.ad_out[31]` keeps +0.149 ns under its 8 ns bound, which leaves
-  about 0.03 ns for fill by the estimate of specification 8.5. Two long nets on the path (0.185 and
-  0.271 pF) are beyond what the sizing stages can mend by cell size.
 
-Open, each in `signoff/pending` with its figure and cause (r35's figures):
+Open, each in `signoff/pending` with its figure and cause (r36's figures):
 
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization);
   extrapolated from the tables, the pads' output arc gains about 0.04 ns of delay at 10.39 pF.
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r35, last in r35 after
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r36, last in r36 after
   the command's closing notes were revised again); `scripts/check_top_layer.py` stands in for it and
   passes.
 - Two surviving mutants of the draw (both bars met): `make formal` proves by k-induction that the
@@ -150,12 +146,9 @@ Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
   against the specification's 0.5 ns. The skew stage trims the tails on the routed database under its
   setup rule, and r32 reads 0.432 and 0.383 ns at slow (0.490 ns for the link domain at fast).
 
-Also known and not closed: a stricter copy of the kit's antenna deck, which counts out drivers that only
-a higher metal joins, marks gates at 13 places in r35's GDS at cumulative ratios of 200.4 to 242.4
-against 200, nine of them inside banks where their input pins meet the core's nets. The worst, inside
-bank hsc3, is over the 220 that the command's closing notes let stand (runs/r35_read_retry.rst, section
-4). r32's GDS had four gate pairs at 200.4 to 201.1. Sign-off and the kit's own deck pass them all. The
-synthesized cell count is 33% over the plan of about 32,000, within sign-off's size check. The flow is not
+Also known and not closed: the two standard-cell gate pairs over 200 in the stricter antenna deck (DRC
+row) stand without a diode, under the 220 that the command's closing notes allow. The synthesized cell
+count is 33% over the plan of about 32,000, within sign-off's size check. The flow is not
 exact from run to run at 14 threads (detailed placement's orientation of a few flip-flops differs), and
 its time varies with the number of antenna rounds, each of which routes again and checks the whole
 design (about 25 minutes each in r32's first sizing stage).
@@ -209,7 +202,11 @@ sign-off command `signoff`, which the project needs for every check that it sign
 
 The flow of r35 took 2 hours 49 minutes from an empty build folder at `FLOW_THREADS=14` (detailed route
 26 minutes, the ECO 46, the first sizing stage 19, the skew stage 13, with six antenna rounds in all,
-and about 13 minutes lost at the port stage's stop), and its sign-off command 42 minutes (DRC 2,383 s). A whole `make signoff` from an empty build folder took 7 hours 33
+and about 13 minutes lost at the port stage's stop), and its sign-off command 42 minutes (DRC 2,383 s).
+The stages from global route on took 2 hours 13 minutes in r36 (global route 16 minutes with the bank
+diodes, detailed route 25, the ECO 40, the first sizing stage 25, the skew stage 12), and its sign-off
+command 45 minutes (DRC 2,350 s). The stricter antenna deck of the DRC row takes about 30 minutes, by
+hand, as the command's closing notes give it. A whole `make signoff` from an empty build folder took 7 hours 33
 minutes at `FLOW_THREADS=14 THREADS=14` in r32 (the flow 6 hours 16 minutes, with the ECO at 110 minutes and the first sizing stage
 at 99, then sign-off 76 and the layout checks 2), and 5 hours 50 minutes in r27: the flow 4 hours 1 minute (detailed route 72 minutes, the ECO 88), the sign-off
 command about 76 minutes, most of it in DRC, and the own checks 34 more, which now run beside the command
