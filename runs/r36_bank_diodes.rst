@@ -38,7 +38,10 @@ The global-route stage added 1,936 diodes for the 2,604 bank input pins that log
 157 to 166); the other 668 pins share a net with a pin whose diode lies within 40 um. Legalization
 moved 1,761 cells, 8,212 um in all, the farthest 34.3 um, and every pin lay within 38.3 um of a diode.
 All 1,936 diodes are in the final database, beside 496 that the flow's antenna repair added (574 in
-r35). Detailed route needed two antenna rounds (65 and 11 diodes), the ECO two (121 and 5) and the first
+r35). Repair after the diodes split some bank input nets, so that in the final database 2,094 of the
+2,604 pins keep a diode within 40 um; the other 510 are driven by a buffer or gate that repair put on
+the net (238 of them from within 40 um, 272 from farther, up to 242 um, mostly ``sg13g2_buf_1``). No
+flow stage gives those a diode again. Detailed route needed two antenna rounds (65 and 11 diodes), the ECO two (121 and 5) and the first
 sizing stage one (1). Stage reports, slow corner for setup, fast for hold:
 
 +-----------------------------------------------+----------------------+----------------------+

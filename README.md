@@ -87,7 +87,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 141.7 um of one | met | r36, b03a569 |
 | Decaps | one in every row gap that holds one | 24,884 of 24,884 row gaps wide enough hold one | met | r36, b03a569 |
 | Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule aim at a 0.35 ns setup margin for it, which every path keeps. Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.373 ns) keeps about 0.05 ns and the worst FIFO word path (+0.396 ns) about 0.28 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r36, b03a569 |
-| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, and the antenna check; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. The stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs at cumulative ratios of 200.5 and 200.4, under the 220 that the notes let stand, and no gate in a bank, since every bank input pin that logic drives has a diode in front of it (`flow/bank_diodes.tcl`) | met | r36, b03a569 |
+| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, and the antenna check; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. The stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs at cumulative ratios of 200.5 and 200.4, under the 220 that the notes let stand, and no gate in a bank. Each bank input pin that logic drives gets a diode in front of it before global routing (`flow/bank_diodes.tcl`); in the final layout 2,094 of the 2,604 keep one within 40 um, and the other 510 are driven by a buffer or gate that repair put on the net later | met | r36, b03a569 |
 | LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r36, b03a569 |
 | Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r36, b03a569 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r36, b03a569; r32 at 244a822 |
@@ -147,7 +147,9 @@ Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
   setup rule, and r32 reads 0.432 and 0.383 ns at slow (0.490 ns for the link domain at fast).
 
 Also known and not closed: the two standard-cell gate pairs over 200 in the stricter antenna deck (DRC
-row) stand without a diode, under the 220 that the command's closing notes allow. The synthesized cell
+row) stand without a diode, under the 220 that the command's closing notes allow. The repair stages after
+global route can split a bank input net from its diode, and no flow stage adds one again; only the
+stricter deck, run by hand, judges those nets. The synthesized cell
 count is 33% over the plan of about 32,000, within sign-off's size check. The flow is not
 exact from run to run at 14 threads (detailed placement's orientation of a few flip-flops differs), and
 its time varies with the number of antenna rounds, each of which routes again and checks the whole
