@@ -156,8 +156,17 @@ and 3 Liberty models loaded back", and ``make handoff-sims`` the same way passed
     BIST SDF PASS slow_1p08V_125C: bank hsc2 stuck, reported alone, after 43.9 us, BRIDGE_STATUS
         0040000a, 0 timing-check messages (165 synchronizer first stages unchecked)
 
-Not run on r36: ``make layout-cases``, ``make handoff-cases`` and ``make pads-doc`` (the pad ring is
-unchanged).
+The bad-input cases ran on r36's layout and views after sign-off. ``make layout-cases``: each of the
+eight cases was stopped by its check (for example "FAIL  spares: bank_diode_drc3_160 lies 3741.6 um
+from the nearest group spare_20, over 150 um" and "FAIL  top_layer: 1 problems: _00000_ has a wire on
+TopMetal2"). ``make handoff-cases`` caught all three::
+
+    bad input caught: hsc2 reported
+    bad input caught: u_core.u_order_down.gen_p_store[8].entry[48]$_DFF_P_ 39.8 ns late, 40 ns scan-data setup
+    bad input caught: slow delays in the fast model, typical model cut short
+
+CI on a clean clone of 15ef607 (``.ci/run``, empty HOME, beside these cases) passed in 27 minutes 16
+seconds. Not run on r36: ``make pads-doc`` (the pad ring is unchanged).
 
 3 Stricter antenna deck
 =======================
