@@ -105,8 +105,13 @@ set mouth_depth             40.0
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# The rings are 10 um wide and run the length of each edge, so the gap between
+# the VDD and VSS rings follows the kit's recommended rule TM2.bR (SG13G2
+# Layout Rules, section 5.25 TopMetal2: 5.0 um beside a line wider than
+# 5.0 um over a parallel run of more than 50.0 um). TopMetal1 has no such
+# rule; one spacing serves both layers.
 set ring_width              10.0
-set ring_spacing            2.0
+set ring_spacing            5.0
 set ring_offset             4.0
 set rail_width              0.44
 set tm1_width               2.2
