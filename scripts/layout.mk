@@ -6,6 +6,7 @@
 LAYOUT_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_OUT       ?= $(LAYOUT_ROOT)/build/layout_checks
 LAYOUT_DB        ?= $(LAYOUT_ROOT)/build/flow/final.odb
+LAYOUT_GDS       ?= $(LAYOUT_ROOT)/build/flow/final.gds
 LAYOUT_CORNERS   ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LAYOUT_SPEF      ?= $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_ROOT)/build/signoff/gorse_pxb/parasitics/$(corner).spef)
 LAYOUT_IR        ?= $(LAYOUT_ROOT)/build/signoff/gorse_pxb/ir
@@ -25,6 +26,9 @@ LAYOUT_CHECK      = $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) script
 LAYOUT_DENSITY    = python3 scripts/current_density.py --cell-lef $(LAYOUT_CELL_LEFS) -- \
                     $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_DEF)
 LAYOUT_TOP_LAYER  = python3 scripts/check_top_layer.py $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_DEF)
+LAYOUT_TM2_SPACE  = $(KLAYOUT) -b -r scripts/check_tm2_wide_space.drc -rd input=$(LAYOUT_GDS) \
+                    -rd report=$(LAYOUT_OUT)/tm2_wide_space.lyrdb
+KLAYOUT          ?= klayout
 
 .PHONY: layout-checks layout-cases
 
@@ -40,7 +44,8 @@ $(LAYOUT_DEF): $(LAYOUT_DB)
 # ----------------------------------------------------------------------------
 # Every check runs, and any one failing fails the target. The top-layer check
 # stands in for sign-off's routing top-layer item, which counts the bond
-# pads' own pins on TopMetal2.
+# pads' own pins on TopMetal2. The TopMetal2 space check reads the final GDS
+# for the kit's recommended rule TM2.bR, which sign-off's deck leaves out.
 layout-checks: $(LAYOUT_DEF)
 	@cd $(LAYOUT_ROOT) && status=0; \
 	$(LAYOUT_ENV) $(LAYOUT_CHECK) > $(LAYOUT_OUT)/check_layout.log 2>&1 || status=1; \
@@ -49,6 +54,8 @@ layout-checks: $(LAYOUT_DEF)
 	grep -E '^(PASS|FAIL)  |Error' $(LAYOUT_OUT)/current_density.log; \
 	$(LAYOUT_TOP_LAYER) > $(LAYOUT_OUT)/check_top_layer.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)  |Error' $(LAYOUT_OUT)/check_top_layer.log; \
+	$(LAYOUT_TM2_SPACE) > $(LAYOUT_OUT)/check_tm2_wide_space.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)  |ERROR' $(LAYOUT_OUT)/check_tm2_wide_space.log; \
 	echo "logs in $(LAYOUT_OUT)"; \
 	exit $$status
 
