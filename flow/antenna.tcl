@@ -55,12 +55,14 @@ proc clear_filler_near_pins {report clearance_x clearance_y} {
 # sites are free. In run r26 the ECO's second round found no site for one
 # diode (DPL-0036). Such a round's diodes are taken out again, the filler is
 # cleared over a wider box, and the repair runs once more. A round that
-# legalizes at once is unchanged.
+# legalizes at once is unchanged. The legalization that fails leaves every
+# cell that it held FIRM, where no later legalization would move it, so each
+# cell gets back the placement status that it had before the round.
 proc repair_antennas_with_room {report} {
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] 1
+        dict set before [$inst getName] [$inst getPlacementStatus]
     }
     if {![catch {repair_antennas} message]} return
     if {![string match *DPL-0036* $message]} {
@@ -78,6 +80,16 @@ proc repair_antennas_with_room {report} {
     puts "antenna: no site for a diode (DPL-0036); [llength $added] diodes of the round taken out, filler cleared 40 x 12 um"
     clear_filler_near_pins $report 40.0 12.0
     repair_antennas
+
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] ne [dict get $before $name]} {
+            $inst setPlacementStatus [dict get $before $name]
+            incr restored
+        }
+    }
+    puts "antenna: $restored cells given back their placement status from before the round"
 }
 
 for {set round 1} {$round <= $antenna_rounds} {incr round} {

@@ -41,11 +41,11 @@ set size_slew_share   0.8
 
 set block [ord::get_db_block]
 
-# When repair_antennas stops in its legalization (DPL-0036), as in run r26's
-# ECO before flow/antenna.tcl takes the round's diodes out and repairs again,
-# the placer leaves every standard cell FIRM, and the legalization below then
-# moves none of the resized cells. Standard cells that are FIRM are made
-# PLACED again; pads, bond pads and banks keep their status.
+# A legalization that fails inside repair_antennas (DPL-0036) leaves every
+# standard cell FIRM, and the legalization below would then move none of the
+# resized cells. flow/antenna.tcl gives each cell back its status after such
+# a round; standard cells that are still FIRM on input are made PLACED here.
+# Pads, bond pads and banks keep their status.
 set freed 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM" || ![string match CORE* [[$inst getMaster] getType]]} continue
