@@ -4,12 +4,12 @@
 # Bad input for check_tm2_wide_space: core rings 2 um apart on TopMetal2
 # ============================================================================
 # Writes the TopMetal2 runs of the core rings along the south and north
-# edges as the floorplan drew them with a 2.0 um ring gap (10 um rings,
-# 4 um from the core of 3,757.92 x 1,379.70 um at (355.20, 355.32)), beside
-# two near misses that the rule leaves alone: a line 40 um long 2 um from a
-# wide one, and two 4 um lines 2.5 um apart over 100 um. The check must
-# mark the two ring gaps alone, at the middle of each run. The layout's DEF
-# is not used.
+# edges with a 2.0 um gap between them instead of the flow's 5.0 um (10 um
+# rings, 4 um from the core of 3,757.92 x 1,379.70 um at (355.20, 355.32)),
+# beside two near misses that the rule leaves alone: a line 40 um long 2 um
+# from a wide one, and two 4 um lines 2.5 um apart over 100 um. The check
+# must mark the two ring gaps alone, at the middle of each run. The layout's
+# DEF is not used.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
