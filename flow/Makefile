@@ -125,19 +125,19 @@ $(FLOW_BUILD)/cts.inputs:       $(PLACE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/ct
 $(FLOW_BUILD)/groute.inputs:    $(CTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/groute.tcl $(FLOW_ROOT)/flow/bank_diodes.tcl
 $(FLOW_BUILD)/route.inputs:     $(GROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/extract.inputs:   $(ROUTE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_hold.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+$(FLOW_BUILD)/eco.inputs:       $(ROUTE_ODB) $(ROUTE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/diode_names.tcl $(FLOW_ROOT)/flow/port_hold.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
                                 $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/eco_extract.inputs: $(ECO_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/size.inputs:      $(ECO_ODB) $(ECO_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+$(FLOW_BUILD)/size.inputs:      $(ECO_ODB) $(ECO_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/diode_names.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
                                 $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/size_extract.inputs: $(SIZE_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/size2.inputs:     $(SIZE_ODB) $(SIZE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+$(FLOW_BUILD)/size2.inputs:     $(SIZE_ODB) $(SIZE_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/size.tcl $(FLOW_ROOT)/flow/diode_names.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
                                 $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/size2_extract.inputs: $(SIZE2_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/skew.inputs:      $(SIZE2_ODB) $(SIZE2_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/skew.tcl $(FLOW_ROOT)/flow/port_groups.tcl \
+$(FLOW_BUILD)/skew.inputs:      $(SIZE2_ODB) $(SIZE2_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/skew.tcl $(FLOW_ROOT)/flow/diode_names.tcl $(FLOW_ROOT)/flow/port_groups.tcl \
                                 $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/skew_extract.inputs: $(SKEW_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
-$(FLOW_BUILD)/ports.inputs:     $(SKEW_ODB) $(SKEW_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/ports.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
+$(FLOW_BUILD)/ports.inputs:     $(SKEW_ODB) $(SKEW_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/ports.tcl $(FLOW_ROOT)/flow/diode_names.tcl $(FLOW_ROOT)/flow/eco_route.tcl \
                                 $(FLOW_ROOT)/flow/corner_spef.tcl $(FLOW_ROOT)/flow/antenna.tcl
 $(FLOW_BUILD)/ports_extract.inputs: $(PORTS_ODB) $(FLOW_COMMON) $(FLOW_ROOT)/flow/extract.tcl
 $(FLOW_BUILD)/final.inputs:     $(PORTS_ODB) $(PORTS_SPEF) $(FLOW_COMMON) $(FLOW_ROOT)/flow/final.tcl \

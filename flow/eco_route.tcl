@@ -45,38 +45,6 @@ detailed_route {*}$route_args -output_drc [report_file ${eco_stage}_drc.rpt]
 
 # Rerouted nets can break antenna rules again.
 # Run r15 left one net after two rounds, so the ECO takes a third.
-#
-# repair_antennas names its diodes ANTENNA_1, ANTENNA_2 and so on. In a new
-# session it starts after the last number that follows 1 without a gap, and
-# counts on from there without looking, so it meets a diode further on and
-# crashes (dbInst::create gives no instance). A round of flow/antenna.tcl
-# that takes its diodes out and repairs again leaves such a gap, since the
-# retry counts on in its session. So the diodes of earlier stages are
-# numbered again from 1 without gaps before this stage's first repair.
-proc close_diode_name_gaps {} {
-    set block [ord::get_db_block]
-    set numbered {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] - number]} {
-            lappend numbered [list $number $inst]
-        }
-    }
-    set next 1
-    set renamed 0
-    foreach entry [lsort -integer -index 0 $numbered] {
-        lassign $entry number inst
-        if {$number != $next} {
-            if {![$inst rename ANTENNA_$next]} {
-                error "antenna: cannot rename [$inst getName] to ANTENNA_$next"
-            }
-            incr renamed
-        }
-        incr next
-    }
-    puts "antenna: [llength $numbered] diodes ANTENNA_1 to ANTENNA_[expr {$next - 1}], $renamed numbered again"
-}
-close_diode_name_gaps
-
 set antenna_stage $eco_stage
 set antenna_rounds 3
 source flow/antenna.tcl

@@ -15,6 +15,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage [list $timing_corner $hold_corner]
+source flow/diode_names.tcl
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
