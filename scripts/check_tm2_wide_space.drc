@@ -13,8 +13,11 @@
 # 2 um apart over 100 um. This check makes the same separation transparent.
 #
 # Usage: klayout -b -r scripts/check_tm2_wide_space.drc -rd input=GDS
-#            [-rd top=CELL] [-rd report=LYRDB]
-# Prints one PASS or FAIL line and stops with an error on FAIL.
+#            [-rd top_cell=CELL] [-rd report=LYRDB] [-rd stop=1]
+# Prints one PASS or FAIL line and writes each space as a TM2.bR marker to the
+# report. With stop=1 (make layout-checks and the bad-input case) a marker
+# also stops the script with an error; the sign-off command runs it as an own
+# deck and counts the report's markers. A missing input always stops it.
 require "json"
 
 def fail_check(message)
@@ -23,7 +26,7 @@ def fail_check(message)
 end
 
 input_gds = $input or fail_check("no input GDS (-rd input=...)")
-top_name  = ($top && !$top.empty?) ? $top : "gorse_pxb"
+top_name  = ($top_cell && !$top_cell.empty?) ? $top_cell : "gorse_pxb"
 File.exist?(input_gds) or fail_check("no GDS at #{input_gds}")
 
 table = File.join(ENV["PDK_ROOT"].to_s, "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc", "rule_decks",
@@ -70,5 +73,9 @@ if spaces.empty?
   puts "PASS  tm2_wide_space: no space under the rule; #{summary}"
 else
   list = spaces.values.sort.first(10).map { |x, y, d| format("%.2f um at (%.2f, %.2f)", d, x, y) }
-  fail_check("#{spaces.size} space(s) under the rule: #{list.join('; ')}; #{summary}")
+  message = "#{spaces.size} space(s) under the rule: #{list.join('; ')}; #{summary}"
+  if $stop == "1"
+    fail_check(message)
+  end
+  puts "FAIL  tm2_wide_space: #{message}"
 end

@@ -27,7 +27,7 @@ LAYOUT_DENSITY    = python3 scripts/current_density.py --cell-lef $(LAYOUT_CELL_
                     $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_DEF)
 LAYOUT_TOP_LAYER  = python3 scripts/check_top_layer.py $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_DEF)
 LAYOUT_TM2_SPACE  = $(KLAYOUT) -b -r scripts/check_tm2_wide_space.drc -rd input=$(LAYOUT_GDS) \
-                    -rd report=$(LAYOUT_OUT)/tm2_wide_space.lyrdb
+                    -rd report=$(LAYOUT_OUT)/tm2_wide_space.lyrdb -rd stop=1
 KLAYOUT          ?= klayout
 
 .PHONY: layout-checks layout-cases

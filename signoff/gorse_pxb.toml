@@ -31,9 +31,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ---------------------------------------------------------------- decks
 # The kit's extra rule decks are left out, as the command's release leaves
 # them out for a design of over 10,000 cells; on run r24's GDS the first of
-# them had not ended after three hours. The verdict line prints it.
+# them had not ended after three hours. The verdict line prints it. The own
+# deck checks the kit's recommended rule TM2.bR, which the kit's deck leaves
+# unmarked (scripts/check_tm2_wide_space.drc says why); each space is marked
+# from both sides.
 [decks]
 extra_rules = false
+own = ["scripts/check_tm2_wide_space.drc"]
 
 # ---------------------------------------------------------------- macros
 # The bench's bank model runs the kit's array and adds an injectable stuck

@@ -50,7 +50,7 @@ PY
 BAD_GDS="$out/bad.gds" "$klayout" -zz -r "$out/bad.py" > "$out/bad.log" 2>&1 || { cat "$out/bad.log"; echo "BAD INPUT NOT WRITTEN"; exit 1; }
 test -s "$out/bad.gds" || { echo "BAD INPUT NOT WRITTEN"; exit 1; }
 
-if "$klayout" -b -r scripts/check_tm2_wide_space.drc -rd input="$out/bad.gds" > "$out/check_tm2_wide_space.log" 2>&1; then
+if "$klayout" -b -r scripts/check_tm2_wide_space.drc -rd input="$out/bad.gds" -rd stop=1 > "$out/check_tm2_wide_space.log" 2>&1; then
     cat "$out/check_tm2_wide_space.log"
     echo "BAD INPUT NOT CAUGHT"
     exit 1
