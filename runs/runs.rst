@@ -175,6 +175,14 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          |                   |         |          |        |          |     | antenna deck: worst  |
 |     |                           |          |                   |         |          |        |          |     | 200.5 (r35: 242.4)   |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r37 | `r37_ring_gap`_           | f2b59ee, | GDS from an empty | +0.355  | 0        | +0.114 | 0        | 0   | core rings 5.0 um    |
+|     |                           | ceea895, | build folder (two |         |          |        |          |     | apart for TM2.bR;    |
+|     |                           | 264b264, | stops in the      |         |          |        |          |     | SIGNOFF OPEN on      |
+|     |                           | fe275ac  | ECO); sign-off    |         |          |        |          |     | pending rows only;   |
+|     |                           |          | and hand-off      |         |          |        |          |     | own clock check      |
+|     |                           |          |                   |         |          |        |          |     | fails: core_clk skew |
+|     |                           |          |                   |         |          |        |          |     | 0.506 ns at slow     |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -197,3 +205,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r33_rtl_mends: r33_rtl_mends.rst
 .. _r35_read_retry: r35_read_retry.rst
 .. _r36_bank_diodes: r36_bank_diodes.rst
+.. _r37_ring_gap: r37_ring_gap.rst

@@ -9,15 +9,18 @@ stages, commit 5d028d4). After release 1.1, ten defects of the RTL and one of th
 found at the chip's pins, were mended (section "Mends after release 1.1"), and the synthesized netlist leaves out ABC's buffers, so that it meets
 sign-off's size check of 48,000 cells (1.5 times the plan of 32,000).
 
-**The design is not signed off.** The layout of record is run r36 (runs/r36_bank_diodes.rst), the
-layout of the current sources: `make layout FLOW_THREADS=14` in a clean clone of commit b03a569, which
-found run r35's databases up to the clock tree unchanged and ran every stage from global route on, and
-`make signoff FLOW_THREADS=14 THREADS=14` in the same clone. Its verdict line is **SIGNOFF OPEN**: 27
-checks pass, and two are open only on items of the pending list (the bidirectional pads' load and the
-command's top-layer count, a `tool:` row). Every own check passes, `make handoff` passes with 16 views,
-and the timed scan and BIST simulations pass. `runs/signoff.csv` is r36's record.
+**The design is not signed off.** The layout of record is run r37 (runs/r37_ring_gap.rst), the
+layout of the current sources from an empty build folder: `make signoff FLOW_THREADS=14 THREADS=14` in
+a clean clone of commit f2b59ee, which stopped twice in the ECO stage on faults of the flow; the clone
+was brought to the mends (ceea895, a906bb6, 264b264) and the command run again, each time from the
+first stage whose inputs had changed, and sign-off ran at fe275ac, which changes no flow stage. The
+command's verdict line is **SIGNOFF OPEN**: 27 checks pass, and two are open only on items of the
+pending list (the bidirectional pads' load and the command's top-layer count, a `tool:` row). One own
+check fails: the `core_clk` register skew is 0.506 ns at slow against the specification's 0.5 ns (Clock
+trees row). Every other own check passes, `make handoff` passes with 16 views, and the timed scan and
+BIST simulations pass. `runs/signoff.csv` is r37's record.
 
-![Routed layout of run r36](runs/route_r36.png)
+![Routed layout of run r37](runs/route_r37.png)
 
 ## Release 1.1
 
@@ -63,37 +66,37 @@ after a termination on the data phase that the bridge meant as its last, so ever
 ## Targets
 
 The table gives each target of the requirements with the figure measured on the final layout of run
-r36 (runs/r36_bank_diodes.rst: the flow from global route on and sign-off at commit b03a569, on r35's
-databases up to the clock tree) unless another run or commit is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
+r37 (runs/r37_ring_gap.rst: the flow from an empty build folder with the sources of commit 264b264, and
+sign-off at fe275ac) unless another run or commit is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
 specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C unless marked.
 
 | Target | Specification | Measured | Status | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst `core_clk` path +0.373 ns (`u_seq_table.accepted` to `u_seq_table.down_piece_addr`), worst FIFO word path +0.396 ns under its 8 ns bound (`u_fifo_c2p_rd` to `u_pcix_if.ad_out[23]`, func, shift and bist) | met | r36, b03a569 |
-| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.118 ns at fast, into the scan input of `u_tlp_rx.h_has_data` (func and shift) | met | r36, b03a569 |
-| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.154 ns (`pcix_irdy_n`); delay cells at the pad inputs of `pcix_par` and `pcix_perr_n` from `flow/port_hold.tcl`, none from the port stage | met | r36, b03a569 |
-| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off, 0.386 ns at slow); port group 2.777 to 3.124 ns at slow (own check) | met | r36, b03a569 |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.183 ns and hold +0.314 ns at slow, +0.206 and +0.520 ns at typical, +0.264 and +0.680 ns at fast | met | r36, b03a569 |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 122.6 ps at typical (none over 150 ps); `core_clk` register arrival 2.615 to 3.003 ns at slow, skew 0.388 ns at slow, 0.258 ns at typical, 0.194 ns at fast; `lnk_rx_clk` skew 0.364, 0.351 and 0.459 ns; port groups within 0.35 ns at every corner; bank offset 0.16 to 0.39 ns, banks early by design (own check, sign-off's extraction) | met | r36, b03a569 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r36, b03a569 |
-| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.396 ns, shift hold +0.118 ns | met | r36, b03a569 |
-| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,250 cells; zero-delay shift of 5,351 bits passes; SDF shift and capture at slow and fast pass (5,350 flush and 12,841 captured bits) with no timing-check message | met | r36, b03a569 |
-| Memory BIST | March C- over twelve banks from the configuration register | with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r36, b03a569 |
-| Starting core utilization | 52% | 52.3% at the floorplan, 63.8% final | met | r36, b03a569 |
-| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r36, b03a569 |
-| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 64,342 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r36, b03a569 |
-| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.55%, VSS 0.45% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r36, b03a569 |
-| Current density | under 70% of the technology LEF's limit | 26.9% of the LEF limit at worst (Metal1) | met | r36, b03a569 |
-| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 141.7 um of one | met | r36, b03a569 |
-| Decaps | one in every row gap that holds one | 24,884 of 24,884 row gaps wide enough hold one | met | r36, b03a569 |
-| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule aim at a 0.35 ns setup margin for it, which every path keeps. Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.373 ns) keeps about 0.05 ns and the worst FIFO word path (+0.396 ns) about 0.28 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r36, b03a569 |
-| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, and the antenna check; the kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. The stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs at cumulative ratios of 200.5 and 200.4, under the 220 that the notes let stand, and no gate in a bank. Each bank input pin that logic drives gets a diode in front of it before global routing (`flow/bank_diodes.tcl`); in the final layout 2,094 of the 2,604 keep one within 40 um, and the other 510 are driven by a buffer or gate that repair put on the net later | met | r36, b03a569 |
-| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r36, b03a569 |
-| Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r36, b03a569 |
-| Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r36, b03a569; r32 at 244a822 |
-| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r36, b03a569 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 21 extra runs (BIST fault, scan mode and 19 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.48% of lines, 97.55% of branches | met | r36, b03a569 (and CI at e7c999f) |
-| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r36, b03a569 |
+| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst `core_clk` path +0.355 ns (`u_buf_mgr.pwu_head_count` to `u_tlp_tx.state`), worst FIFO word path +0.161 ns under its 8 ns bound (`u_fifo_c2p_rd` to `u_pcix_if.ad_out[31]`, func, shift and bist) | met | r37, 264b264 |
+| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.114 ns at fast, into the scan input of `u_buf_mgr.u_lnk_mover.flight_meta_2[1]` (func, shift and bist) | met | r37, 264b264 |
+| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.162 ns (`pcix_perr_n`); a delay cell at the pad input of `pcix_par` from `flow/port_hold.tcl`, none from the port stage | met | r37, 264b264 |
+| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off, 0.408 ns at slow); port group 2.744 to 3.122 ns at slow (own check) | met | r37, 264b264 |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.166 ns and hold +0.316 ns at slow, +0.192 and +0.522 ns at typical, +0.254 and +0.681 ns at fast | met | r37, 264b264 |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 119.9 ps at typical (none over 150 ps); `core_clk` register arrival 2.483 to 2.989 ns at slow, skew **0.506 ns at slow** (the skew stage read 0.465 ns on its own extraction), 0.324 ns at typical, 0.217 ns at fast; `lnk_rx_clk` skew 0.335, 0.354 and 0.477 ns; port groups within 0.38 ns at every corner; bank offset 0.11 to 0.24 ns, banks early by design (own check, sign-off's extraction). r36 met it (0.388 ns at slow) | missed by 0.006 ns at slow | r37, 264b264 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r37, 264b264 |
+| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.161 ns, shift hold +0.114 ns | met | r37, 264b264 |
+| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,250 cells; zero-delay shift of 5,351 bits passes; SDF shift and capture at slow and fast pass (5,350 flush and 12,841 captured bits) with no timing-check message | met | r37, 264b264 |
+| Memory BIST | March C- over twelve banks from the configuration register | with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone; zero-delay run 41.8 us | met | r37, 264b264 |
+| Starting core utilization | 52% | 52.3% at the floorplan, 63.7% final | met | r37, 264b264 |
+| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r37, 264b264 |
+| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 64,265 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r37, 264b264 |
+| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.55%, VSS 0.45% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r37, 264b264 |
+| Current density | under 70% of the technology LEF's limit | 27.1% of the LEF limit at worst (Metal1) | met | r37, 264b264 |
+| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 141.7 um of one | met | r37, 264b264 |
+| Decaps | one in every row gap that holds one | 24,901 of 24,901 row gaps wide enough hold one | met | r37, 264b264 |
+| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule aim at a 0.35 ns setup margin for it, which the `core_clk` paths keep and the FIFO word paths do not (+0.161 ns). Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.355 ns) keeps about 0.04 ns and the worst FIFO word path (+0.161 ns) about 0.04 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r37, 264b264 |
+| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, the antenna check, and the own deck `scripts/check_tm2_wide_space.drc` for the kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50.0 um), which the kit's deck leaves unmarked: the core rings now stand 5.0 um apart, where r36's 2.0 um gap broke it at (2234.16, 340.32) and (2234.16, 1750.02) um (`gorse_pxb:drc:rule/TM2.bR`); the own check passes on r37's GDS (4,775 TopMetal2 polygons) and marks both places on its bad input. The kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. On r36 (not run on r37), the stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs at cumulative ratios of 200.5 and 200.4, under the 220 that the notes let stand, and no gate in a bank. Each bank input pin that logic drives gets a diode in front of it before global routing (`flow/bank_diodes.tcl`); in r36's final layout 2,094 of the 2,604 kept one within 40 um, and the other 510 were driven by a buffer or gate that repair put on the net later | met | r37, 264b264; stricter deck r36, b03a569 |
+| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r37, 264b264 |
+| Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r37, 264b264 |
+| Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r37, 264b264; r32 at 244a822 |
+| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r37, 264b264 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 21 extra runs (BIST fault, scan mode and 19 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.48% of lines, 97.55% of branches | met | r37, fe275ac (and CI at 45b1e02) |
+| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r37, 264b264 |
 
 ## Status
 
@@ -102,29 +105,35 @@ for the func, shift and bist modes; the flow from synthesis through scan, the pl
 clock gates at their registers, global and detailed routing, the routed-database ECO with delay cells at
 the pad inputs of outputs that hold repair leaves, two sizing stages on corner-scaled extractions, the
 skew stage with its setup rule and the delay on the forwarded link clock, antenna diodes at the banks'
-input pins and antenna repair, decaps, seal
-ring and fill to a GDS on the frozen outline; the hand-off views (`make handoff`, 16 views, LEF and three
+input pins and antenna repair, decaps, core rings 5.0 um apart for the kit's TopMetal2 rule TM2.bR
+(checked by an own deck that the command's DRC runs), seal ring and fill to a GDS on the frozen outline; the hand-off views (`make handoff`, 16 views, LEF and three
 Liberty models loaded back) with the timed scan and BIST simulations of the final netlist, and the
 generated pad list; the port stage for outputs short of hold and clock pins over their slew. At the RTL
 level, the eleven mends after release 1.1 with their bench runs, the status proof and the pointer-bound
-check. In r36 every sign-off check passes but the two items listed below, and every own check passes.
+check. In r37 every sign-off check passes but the two items listed below, and every own check passes
+but the `core_clk` skew.
 
 Open:
 
-- A layout from an empty build folder with no stop. r36 ran the stages from global route on without a
-  stop, on r35's databases up to the clock tree; r35's flow, from an empty build folder, stopped once at
-  the port stage (mended at cf543e3). No release was tagged.
+- The `core_clk` register skew of r37: 0.506 ns at slow on sign-off's extraction against the
+  specification's 0.5 ns (own clock check, `make signoff` fails on it). The skew stage read 0.465 ns on
+  its own extraction and stopped there; the cause of its stop was not traced. r36 read 0.388 ns.
+- A layout from an empty build folder with no stop. r37 started from an empty build folder and stopped
+  twice in the ECO stage, on two faults of the flow after a failed antenna legalization in the route
+  stage (cells left FIRM, mended at ceea895; a gap in the diode names that crashed `repair_antennas`,
+  mended at 264b264), each time resumed from the first changed stage; r35 stopped once at the port stage
+  (mended at cf543e3). No release was tagged.
 - The ECO stage's `flow/port_hold.tcl` finds a pad by its instance name and so cannot give a delay cell
   to an output of a bus (`pcix_cbe_n[3]` in r33). The port stage catches such outputs later. The ECO
   stage was left as it is.
 
-Open, each in `signoff/pending` with its figure and cause (r36's figures):
+Open, each in `signoff/pending` with its figure and cause (r37's figures):
 
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization);
   extrapolated from the tables, the pads' output arc gains about 0.04 ns of delay at 10.39 pF.
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r36, last in r36 after
-  the command's closing notes were revised again); `scripts/check_top_layer.py` stands in for it and
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r37, last in r37 after
+  the command's closing notes were corrected again); `scripts/check_top_layer.py` stands in for it and
   passes.
 - Two surviving mutants of the draw (both bars met): `make formal` proves by k-induction that the
   `sram_bank` one (fail flag never reset) changes no output of a BIST engine and its collar; the
@@ -147,7 +156,13 @@ Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
   setup rule, and r32 reads 0.432 and 0.383 ns at slow (0.490 ns for the link domain at fast).
 
 Also known and not closed: the two standard-cell gate pairs over 200 in the stricter antenna deck (DRC
-row) stand without a diode, under the 220 that the command's closing notes allow. The repair stages after
+row, r36) stand without a diode, under the 220 that the command's closing notes allow; that deck was not
+run on r37. The kit's own deck writes TM2.bR as a separation check under KLayout's default shielding and
+marks nothing between two 10 um lines 2 um apart over 100 um (KLayout 0.30.8), so only the own deck
+checks that rule; it has been seen to fail on its bad input when run alone and by `make layout-cases`,
+not through the command's DRC, and it marks each space from both sides. The FIFO word paths keep less
+than the 0.35 ns setup margin for fill that the sizing stages aim at (+0.161 ns, about 0.04 ns by the
+fill estimate). The repair stages after
 global route can split a bank input net from its diode, and no flow stage adds one again; only the
 stricter deck, run by hand, judges those nets. The synthesized cell
 count is 33% over the plan of about 32,000, within sign-off's size check. The flow is not
@@ -207,7 +222,9 @@ The flow of r35 took 2 hours 49 minutes from an empty build folder at `FLOW_THRE
 and about 13 minutes lost at the port stage's stop), and its sign-off command 42 minutes (DRC 2,383 s).
 The stages from global route on took 2 hours 13 minutes in r36 (global route 16 minutes with the bank
 diodes, detailed route 25, the ECO 40, the first sizing stage 25, the skew stage 12), and its sign-off
-command 45 minutes (DRC 2,350 s). The stricter antenna deck of the DRC row takes about 30 minutes, by
+command 45 minutes (DRC 2,350 s). In r37, from an empty build folder, synthesis to global route took 23
+minutes, detailed route 26, the ECO 37, the two sizing stages 19 and 10, the skew stage 12 and the stages
+after it to the GDS 5; its sign-off command took 49 minutes (DRC 2,024 s). The stricter antenna deck of the DRC row takes about 30 minutes, by
 hand, as the command's closing notes give it. A whole `make signoff` from an empty build folder took 7 hours 33
 minutes at `FLOW_THREADS=14 THREADS=14` in r32 (the flow 6 hours 16 minutes, with the ECO at 110 minutes and the first sizing stage
 at 99, then sign-off 76 and the layout checks 2), and 5 hours 50 minutes in r27: the flow 4 hours 1 minute (detailed route 72 minutes, the ECO 88), the sign-off
