@@ -12,9 +12,10 @@ between TopMetal2 lines where one of them is wider than 5.0 um and they run side
 50.0 um. The core rings are 10 um wide on both top metals, and the floorplan put the VDD and VSS rings
 2.0 um apart. Along the south and north edges they run on TopMetal2 for the whole core width, which
 breaks the rule twice, at the middle of each run: ``gorse_pxb:drc:rule/TM2.bR`` at (2234.16, 340.32)
-and (2234.16, 1750.02) in the layout of r36 (commit afa5f8d). The sign-off command's deck does not
-check recommended rules, and the kit's own deck, whose TM2.bR is a separation check under KLayout's
-default shielding, marks nothing between two 10 um lines 2 um apart over 100 um at KLayout 0.30.8.
+and (2234.16, 1750.02) in the layout of r36 (commit afa5f8d). The sign-off command runs the kit's
+deck with this rule (its log: "Executing rule TM2.bR"), but the deck writes it as a separation check
+under KLayout's default shielding, and so marks nothing between two 10 um lines 2 um apart over 100 um
+at KLayout 0.30.8.
 
 Commit f2b59ee sets ``ring_spacing`` to 5.0 um (``flow/settings.tcl``). The rings keep their width and
 their offset from the core, so the outer ring moves 3 um towards the pads and the core, the stripes and

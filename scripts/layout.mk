@@ -45,7 +45,7 @@ $(LAYOUT_DEF): $(LAYOUT_DB)
 # Every check runs, and any one failing fails the target. The top-layer check
 # stands in for sign-off's routing top-layer item, which counts the bond
 # pads' own pins on TopMetal2. The TopMetal2 space check reads the final GDS
-# for the kit's recommended rule TM2.bR, which sign-off's deck leaves out.
+# for the kit's recommended rule TM2.bR, which the kit's deck leaves unmarked.
 layout-checks: $(LAYOUT_DEF)
 	@cd $(LAYOUT_ROOT) && status=0; \
 	$(LAYOUT_ENV) $(LAYOUT_CHECK) > $(LAYOUT_OUT)/check_layout.log 2>&1 || status=1; \
