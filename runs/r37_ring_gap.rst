@@ -18,8 +18,8 @@ under KLayout's default shielding, and so marks nothing between two 10 um lines 
 at KLayout 0.30.8.
 
 Commit f2b59ee sets ``ring_spacing`` to 5.0 um (``flow/settings.tcl``). The rings keep their width and
-their offset from the core, so the outer ring moves 3 um towards the pads and the core, the stripes and
-the pad straps are unchanged. Commit 45163f1 adds an own check, ``scripts/check_tm2_wide_space.drc``,
+their offset from the core, so the outer (VDD) ring moves 3 um towards the pads; the core and its
+stripes are unchanged, and the north pads' VDD straps, which end on the outer ring, are 3 um shorter. Commit 45163f1 adds an own check, ``scripts/check_tm2_wide_space.drc``,
 which ``make layout-checks`` runs on the final GDS. It reads the rule's three values from the kit's rule
 table and makes the deck's separation check transparent. Its bad input, ``tests/cases/layout/
 tm2_ring_gap.sh``, draws the rings' TopMetal2 runs with the old 2.0 um gap beside two near misses that
@@ -37,13 +37,13 @@ folder.
 
 ``make signoff FLOW_THREADS=14 THREADS=14`` started at 09:37 in a clean clone of commit f2b59ee with an
 empty build folder. The power grid stage drew the rings as planned (TopMetal2 runs of VSS at 341.32 to
-351.32 um and of VDD at 326.32 to 336.32 um in y along the south edge, 5.0 um apart). The flow stopped
-twice in the ECO stage, each time on a fault of the flow that the layout of r36, whose stages up to the
-clock tree came from r35, had not met:
+351.32 um and of VDD at 326.32 to 336.32 um in y along the south edge, 5.0 um apart). The ECO stage
+stopped four times, on two faults of the flow that the layout of r36, whose stages up to the clock tree
+came from r35, had not met, and on one mend that did not hold:
 
 - The route stage's second antenna round found no site for one diode (``ANTENNA_347``, DPL-0036). The
   failed legalization inside ``repair_antennas`` leaves every cell that it held FIRM, so the routed
-  database held 185,302 FIRM standard cells. The ECO's legalization then moved none of the cells that
+  database held 185,302 FIRM core cells (fillers and decaps among them). The ECO's legalization then moved none of the cells that
   repair had sized up, and ``check_placement`` stopped the stage on 76 overlaps. Commit ceea895 gives
   each cell back its placement status after such a round (185,297 cells in the run that followed).
 - The retry of that round counts its diode names on past the five diodes that it took out, so the routed
@@ -56,8 +56,9 @@ clock tree came from r35, had not met:
   sizing, skew and port stages source right after they load their database ("antenna: 347 diodes
   ANTENNA_1 to ANTENNA_347, 5 numbered again" in the ECO).
 
-Each restart ran from the first stage whose inputs had changed: the route stage again after ceea895,
-the ECO after a906bb6 and after 264b264 (from 12:48), which then ran through to the GDS.
+Each restart ran from the first stage whose inputs had changed: the route stage and the ECO after
+ceea895 (crash), the ECO again at ceea895 (crash, the same place) and after a906bb6 (DRT-0206), and
+the ECO after 264b264 (from 12:48), which then ran through to the GDS.
 
 The flow's last stage wrote the filled GDS at 14:11. In the run that went through, detailed route
 needed two antenna rounds (50 diodes, then 5 after the retry), the ECO two (133 and 2) and the first

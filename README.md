@@ -11,7 +11,7 @@ sign-off's size check of 48,000 cells (1.5 times the plan of 32,000).
 
 **The design is not signed off.** The layout of record is run r37 (runs/r37_ring_gap.rst), the
 layout of the current sources from an empty build folder: `make signoff FLOW_THREADS=14 THREADS=14` in
-a clean clone of commit f2b59ee, which stopped twice in the ECO stage on faults of the flow; the clone
+a clean clone of commit f2b59ee, whose ECO stage stopped four times on two faults of the flow; the clone
 was brought to the mends (ceea895, a906bb6, 264b264) and the command run again, each time from the
 first stage whose inputs had changed, and sign-off ran at fe275ac, which changes no flow stage. The
 command's verdict line is **SIGNOFF OPEN**: 27 checks pass, and two are open only on items of the
@@ -118,8 +118,8 @@ Open:
 - The `core_clk` register skew of r37: 0.506 ns at slow on sign-off's extraction against the
   specification's 0.5 ns (own clock check, `make signoff` fails on it). The skew stage read 0.465 ns on
   its own extraction and stopped there; the cause of its stop was not traced. r36 read 0.388 ns.
-- A layout from an empty build folder with no stop. r37 started from an empty build folder and stopped
-  twice in the ECO stage, on two faults of the flow after a failed antenna legalization in the route
+- A layout from an empty build folder with no stop. r37 started from an empty build folder and its ECO
+  stage stopped four times, on two faults of the flow after a failed antenna legalization in the route
   stage (cells left FIRM, mended at ceea895; a gap in the diode names that crashed `repair_antennas`,
   mended at 264b264), each time resumed from the first changed stage; r35 stopped once at the port stage
   (mended at cf543e3). No release was tagged.
