@@ -189,7 +189,8 @@ slow and fast (after 43.9 us, 0 timing-check messages), and the forced stuck bit
 reported alone. ``make layout-cases`` stopped each of its nine cases by its check, the new
 ``tm2_ring_gap`` among them. Not run on r37: the stricter antenna deck of the command's closing notes,
 ``make handoff-cases`` and ``make pads-doc`` (the pad ring is unchanged). CI on a clean clone of
-45b1e02 (``.ci/run``, empty HOME, beside the flow) passed in 25 minutes 14 seconds.
+45b1e02 (``.ci/run``, empty HOME, beside the flow) passed in 25 minutes 14 seconds, and on a clean clone
+of 67bbf16 (beside the stricter antenna deck) in 35 minutes 44 seconds.
 
 The own TM2.bR check has been seen to fail on its bad input, run alone and by ``make layout-cases``;
 it has not been run through the command's DRC on a bad GDS, so the command's handling of a marker from
