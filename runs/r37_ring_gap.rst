@@ -187,8 +187,16 @@ and ``make handoff-sims`` the same way passed: scan shift and capture with SDF a
 chains, longest 2,250, 5,350 flush and 12,841 captured bits, 0 timing-check messages), BIST with SDF at
 slow and fast (after 43.9 us, 0 timing-check messages), and the forced stuck bit in bank hsc2 at slow,
 reported alone. ``make layout-cases`` stopped each of its nine cases by its check, the new
-``tm2_ring_gap`` among them. Not run on r37: the stricter antenna deck of the command's closing notes,
-``make handoff-cases`` and ``make pads-doc`` (the pad ring is unchanged). CI on a clean clone of
+``tm2_ring_gap`` among them. Not run on r37: ``make handoff-cases`` and ``make pads-doc`` (the pad ring
+is unchanged).
+
+The stricter antenna deck of the command's closing notes (written at run time from the kit's deck as
+those notes give it; 28 minutes on r37's filled GDS) marks two gate pairs, neither in a bank: an input
+of the clock gate of ``u_fifo_p2c_hdr.gen_storage[0]`` (``sg13g2_slgcp_1``, at (1810.2, 1255.7 to
+1258.1) um) at 200.7, the place of r36's 200.4, and an input of ``u_seq_table.live[13]``
+(``sg13g2_sdfrbpq_1``, at (3348.8 to 3349.8, 771.7 to 774.2) um) at 201.1, mostly on Metal4 (188.4).
+Both are under the 220 that the notes let stand. The diodes at the bank input pins were not counted on
+r37. CI on a clean clone of
 45b1e02 (``.ci/run``, empty HOME, beside the flow) passed in 25 minutes 14 seconds, and on a clean clone
 of 67bbf16 (beside the stricter antenna deck) in 35 minutes 44 seconds.
 

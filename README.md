@@ -90,7 +90,7 @@ specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C
 | Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 141.7 um of one | met | r37, 264b264 |
 | Decaps | one in every row gap that holds one | 24,901 of 24,901 row gaps wide enough hold one | met | r37, 264b264 |
 | Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule aim at a 0.35 ns setup margin for it, which the `core_clk` paths keep and the FIFO word paths do not (+0.161 ns). Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.355 ns) keeps about 0.04 ns and the worst FIFO word path (+0.161 ns) about 0.04 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r37, 264b264 |
-| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, the antenna check, and the own deck `scripts/check_tm2_wide_space.drc` for the kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50.0 um), which the kit's deck leaves unmarked: the core rings now stand 5.0 um apart, where r36's 2.0 um gap broke it at (2234.16, 340.32) and (2234.16, 1750.02) um (`gorse_pxb:drc:rule/TM2.bR`); the own check passes on r37's GDS (4,775 TopMetal2 polygons) and marks both places on its bad input. The kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. On r36 (not run on r37), the stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs at cumulative ratios of 200.5 and 200.4, under the 220 that the notes let stand, and no gate in a bank. Each bank input pin that logic drives gets a diode in front of it before global routing (`flow/bank_diodes.tcl`); in r36's final layout 2,094 of the 2,604 kept one within 40 um, and the other 510 were driven by a buffer or gate that repair put on the net later | met | r37, 264b264; stricter deck r36, b03a569 |
+| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, the antenna check, and the own deck `scripts/check_tm2_wide_space.drc` for the kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50.0 um), which the kit's deck leaves unmarked: the core rings now stand 5.0 um apart, where r36's 2.0 um gap broke it at (2234.16, 340.32) and (2234.16, 1750.02) um (`gorse_pxb:drc:rule/TM2.bR`); the own check passes on r37's GDS (4,775 TopMetal2 polygons) and marks both places on its bad input. The kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. The stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs in r37, at cumulative ratios of 200.7 (an input of the clock gate of `u_fifo_p2c_hdr.gen_storage[0]`) and 201.1 (`u_seq_table.live[13]`), under the 220 that the notes let stand, and no gate in a bank (r36: 200.5 and 200.4). Each bank input pin that logic drives gets a diode in front of it before global routing (`flow/bank_diodes.tcl`); in r36's final layout 2,094 of the 2,604 kept one within 40 um, and the other 510 were driven by a buffer or gate that repair put on the net later (not counted on r37) | met | r37, 264b264 |
 | LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r37, 264b264 |
 | Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r37, 264b264 |
 | Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r37, 264b264; r32 at 244a822 |
@@ -156,8 +156,7 @@ Closed in release 1.1 (runs/r32_release.rst), where release 1.0 missed them:
   setup rule, and r32 reads 0.432 and 0.383 ns at slow (0.490 ns for the link domain at fast).
 
 Also known and not closed: the two standard-cell gate pairs over 200 in the stricter antenna deck (DRC
-row, r36) stand without a diode, under the 220 that the command's closing notes allow; that deck was not
-run on r37. The kit's own deck writes TM2.bR as a separation check under KLayout's default shielding and
+row) stand without a diode, under the 220 that the command's closing notes allow. The kit's own deck writes TM2.bR as a separation check under KLayout's default shielding and
 marks nothing between two 10 um lines 2 um apart over 100 um (KLayout 0.30.8), so only the own deck
 checks that rule; it has been seen to fail on its bad input when run alone and by `make layout-cases`,
 not through the command's DRC, and it marks each space from both sides. The FIFO word paths keep less
