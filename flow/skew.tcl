@@ -415,20 +415,29 @@ global_route -start_incremental
 # The forwarded link clock's window is judged apart, as in the ECO stage.
 set_false_path -to [get_clocks lnk_tx_clk]
 note [format "worst setup before the edits: %.3f ns, floor %.2f ns" [setup_worst] $skew_setup_floor]
+# Each round works both ends of the domain, the latest register's subtree
+# and then the earliest's. A late tail of small gated subtrees gives a few
+# picoseconds an edit, while a few early registers under one root can gain
+# a tenth of a nanosecond.
+set over {}
 foreach domain $skew_domains {
     set values [domain_arrivals $domain]
     note "$domain before: [span_text $values]"
     set stuck {}
     set upsized {}
+    set ending "count of $skew_edits rounds reached"
     for {set round 0} {$round < $skew_edits} {incr round} {
         set low  [lindex $values 0 1]
         set high [lindex $values end 1]
-        if {$high - $low <= $skew_target} break
-        set done 0
+        if {$high - $low <= $skew_target} {
+            set ending "window reached"
+            break
+        }
 
-        # The latest register's subtree first gets the largest buffer at the
-        # top of the part that serves only late registers, if that buffer is
-        # smaller; failing that, it loses a series buffer.
+        # Late end: the largest buffer at the top of the part that serves
+        # only late registers, if that buffer is smaller; failing that, a
+        # series buffer less.
+        set late_done 0
         set late [lindex $values end 0]
         if {$late ni $stuck} {
             set top {}
@@ -452,7 +461,7 @@ foreach domain $skew_domains {
                         set values $trial
                         note [format "  resize %s %s to %s (%s, registers %.3f to %.3f ns before): domain now %s" \
                             [$cell getName] $original $late_master [plain_name $late] {*}$span [span_text $values]]
-                        set done 1
+                        set late_done 1
                     } else {
                         resize $cell $original
                         if {$gain} {
@@ -463,7 +472,7 @@ foreach domain $skew_domains {
                 }
             }
         }
-        if {!$done && $late ni $stuck} {
+        if {!$late_done && $late ni $stuck} {
             foreach cell [cells_above $late] {
                 if {![is_series_buffer $cell]} continue
                 set span [subtree_span $cell $domain]
@@ -480,20 +489,26 @@ foreach domain $skew_domains {
                 set values [domain_arrivals $domain]
                 note [format "  bypass %s (%s, registers %.3f to %.3f ns): domain now %s" \
                     $name [plain_name $late] {*}$span [span_text $values]]
-                set done 1
+                set late_done 1
                 break
             }
-            if {!$done} {
+            if {!$late_done} {
                 lappend stuck $late
             }
         }
-        if {$done} {
+        if {$late_done} {
             incr edits
-            continue
+            set low  [lindex $values 0 1]
+            set high [lindex $values end 1]
+            if {$high - $low <= $skew_target} {
+                set ending "window reached"
+                break
+            }
         }
 
-        # The earliest register's subtree gets a smaller buffer at the top
-        # of the part that serves only it.
+        # Early end: a smaller buffer at the top of the part that serves
+        # only the earliest register's subtree.
+        set early_done 0
         set early [lindex $values 0 0]
         if {$early ni $stuck} {
             set top {}
@@ -523,27 +538,38 @@ foreach domain $skew_domains {
                     set values [domain_arrivals $domain]
                     note [format "  resize %s %s to %s (%s, registers %.3f to %.3f ns before): domain now %s" \
                         [$cell getName] $original [lindex $best 0] [plain_name $early] {*}$span [span_text $values]]
-                    set done 1
+                    set early_done 1
                 } else {
                     resize $cell $original
                 }
             }
-            if {!$done} {
+            if {!$early_done} {
                 lappend stuck $early
             }
         }
-        if {$done} {
+        if {$early_done} {
             incr edits
-            continue
         }
-        if {$late in $stuck && $early in $stuck} {
-            note "  no subtree at either end can be changed"
+        if {!$late_done && !$early_done && $late in $stuck && $early in $stuck} {
+            set ending "no subtree at either end can be changed"
             break
         }
     }
-    note "$domain after:  [span_text $values]"
+    note "$domain after:  [span_text $values] ($ending)"
+    set skew [expr {[lindex $values end 1] - [lindex $values 0 1]}]
+    if {$skew > $skew_target} {
+        lappend over [format "%s %.3f ns" $domain $skew]
+    }
 }
 puts "skew: $edits clock edits"
+
+# A domain left over the window stops the flow, since sign-off's extraction
+# can put the latest registers some 0.04 ns later than this stage does.
+if {[llength $over]} {
+    note "over the $skew_target ns window: [join $over {, }]"
+    close $report
+    error "skew: [join $over {, }] over the stage's $skew_target ns window"
+}
 
 # ----------------------------------------------------------------------------
 # Forwarded clock delay
