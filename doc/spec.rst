@@ -628,11 +628,14 @@ serves only late registers where a smaller buffer stands, most often a gate driv
 corner for the receive FIFO's storage gates in run r28's layout); failing that, it loses a series clock
 buffer, one that its driving buffer feeds alone, such as the tree builder's root buffer behind a gate's
 own output buffer (0.07 ns once routed for the header gate in run r28). An early subtree gets a smaller
-buffer at the top of the part that serves only it. Only
+buffer at the top of the part that serves only it. Each of up to 24 rounds tries the latest
+register's subtree and then the earliest's, since a late tail of small gated subtrees gives a few
+picoseconds an edit where a few early registers under one root can give a tenth of a nanosecond. Only
 subtrees whose loads are all counted registers of the domain change: the banks, the port groups, and the
 registers that launch into an output pad's cell (the link's transmit registers and their ``ddr_out``
 muxes) keep their designed offsets. The stage aims at 0.40 ns, 0.1 ns inside the figure above, since a
-joined net keeps the driving buffer's old parasitics until it is routed and extracted again. In run r29
+joined net keeps the driving buffer's old parasitics until it is routed and extracted again, and a
+domain that it leaves over 0.40 ns stops the flow before the database is written. In run r29
 it brought ``core_clk`` to 0.469 ns and ``lnk_rx_clk`` to 0.382 ns at the slow corner on sign-off's
 extraction, but registers that it clocked earlier took the core's worst setup path to +0.233 ns, inside
 the sizing stage's margin for fill (section 8.5). The stage therefore keeps an edit only if the worst

@@ -64,14 +64,15 @@ layout-checks: $(LAYOUT_DEF)
 # ----------------------------------------------------------------------------
 # A Tcl case alters the layout or an input of check_layout.tcl and passes
 # only if the check of its name prefix fails (spares_*.tcl: spares). A shell
-# case runs its own check on the layout's DEF and judges the outcome itself.
+# case runs its check on its own bad input, made from the layout's DEF or a
+# flow database, and judges the outcome itself.
 layout-cases: $(LAYOUT_DEF)
 	@mkdir -p $(LAYOUT_OUT)/cases
 	@cd $(LAYOUT_ROOT) && missed=0; for case in $(patsubst $(LAYOUT_ROOT)/%,%,$(LAYOUT_CASES)); do \
 	    name=$$(basename $${case%.*}); \
 	    log=$(LAYOUT_OUT)/cases/$$name.log; \
 	    if [ "$${case##*.}" = sh ]; then \
-	        stop=$$($$case $(LAYOUT_DEF) $(LAYOUT_OUT)/cases/$$name > $$log 2>&1 && grep -m1 '^FAIL  ' $$log); \
+	        stop=$$($(LAYOUT_ENV) $$case $(LAYOUT_DEF) $(LAYOUT_OUT)/cases/$$name > $$log 2>&1 && grep -m1 '^FAIL  ' $$log); \
 	    else \
 	        $(LAYOUT_ENV) LAYOUT_CASE=$$case $(LAYOUT_CHECK) > $$log 2>&1; \
 	        stop=$$(grep -q '^Error: .*layout check failed' $$log && grep -m1 "^FAIL  $${name%%_*}:" $$log); \

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
 # skew_late_leaf.sh
-# Bad input for the skew stage: a core_clk leaf 2.5 ns late
+# Bad input for the skew stage: a core_clk leaf made a delay cell
 # ============================================================================
-# Runs the skew stage on the sized database with four delay cells behind
-# the leaf buffer of u_core.u_tlp_tx.header_word[15], whose registers then
-# arrive about 2.5 ns after the rest of core_clk at the slow corner. The
-# stage cannot bypass or resize delay cells, so it must stop on core_clk
-# over its window instead of writing a database. The case reads the sized
+# Runs the skew stage on the sized database with the leaf buffer of
+# u_core.u_tlp_tx.header_word[15] swapped for a sg13g2_dlygate4sd3_1, so
+# that its registers arrive well after the rest of core_clk at the slow
+# corner. The stage neither resizes nor bypasses a delay cell, so it must
+# stop on core_clk over its window instead of writing a database. The case reads the sized
 # database of FLOW_BUILD (build/flow unless set) and writes nothing there.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
@@ -39,35 +39,23 @@ if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
     error "case: [$leaf getName] is not a leaf buffer"
 }
 
-$leaf setDoNotTouch 0
-set output   [$leaf findITerm X]
-set leaf_net [$output getNet]
-$leaf_net setDoNotTouch 0
-$output disconnect
-set net [odb::dbNet_create $block case_leaf_delay_0]
-$output connect $net
+# The delay cell keeps the buffer's pin names and fits in its footprint, so
+# the layout stays legal and routed.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-lassign [$leaf getLocation] x y
-for {set stage 0} {$stage < 4} {incr stage} {
-    set cell [odb::dbInst_create $block $delay_master case_leaf_delay_$stage]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    if {$stage < 3} {
-        set net [odb::dbNet_create $block case_leaf_delay_[expr {$stage + 1}]]
-    } else {
-        set net $leaf_net
-    }
-    [$cell findITerm X] connect $net
+set flag [$leaf isDoNotTouch]
+$leaf setDoNotTouch 0
+if {![$leaf swapMaster $delay_master]} {
+    error "case: [$leaf getName] cannot take [$delay_master getName]"
 }
-puts "case: four delay cells behind [$leaf getName]"
+$leaf setDoNotTouch $flag
+puts "case: [$leaf getName] is now a [$delay_master getName]"
 TCL
 
 status=0
 FLOW_BUILD="$out" FLOW_INPUT="$build/size2.odb" FLOW_OUTPUT="$out/skew.odb" FLOW_CASE="$out/late_leaf.tcl" \
     openroad -exit -no_init -threads "$threads" flow/skew.tcl > "$out/logs/skew.log" 2>&1 || status=$?
 grep -E '^skew: .*(before|after|window)' "$out/logs/skew.log" || true
-grep -q '^case: four delay cells behind ' "$out/logs/skew.log" || { echo "BAD INPUT NOT WRITTEN"; exit 1; }
+grep -q '^case: .* is now a sg13g2_dlygate4sd3_1' "$out/logs/skew.log" || { echo "BAD INPUT NOT WRITTEN"; exit 1; }
 if [ "$status" -eq 0 ] || [ -e "$out/skew.odb" ]; then
     echo "BAD INPUT NOT CAUGHT: the stage wrote $out/skew.odb"
     exit 1
