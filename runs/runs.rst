@@ -183,6 +183,14 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          |                   |         |          |        |          |     | fails: core_clk skew |
 |     |                           |          |                   |         |          |        |          |     | 0.506 ns at slow     |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r38 | `r38_skew_ends`_          | 1f65fe7, | GDS from r37's    | +0.359  | 0        | +0.101 | 0        | 0   | skew stage on both   |
+|     |                           | bfa03a2  | sized database,   |         |          |        |          |     | ends of a domain:    |
+|     |                           |          | no stop; sign-off |         |          |        |          |     | core_clk skew 0.393  |
+|     |                           |          | and hand-off      |         |          |        |          |     | ns at slow; SIGNOFF  |
+|     |                           |          |                   |         |          |        |          |     | OPEN on pending rows |
+|     |                           |          |                   |         |          |        |          |     | only; every own      |
+|     |                           |          |                   |         |          |        |          |     | check passes         |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -206,3 +214,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r35_read_retry: r35_read_retry.rst
 .. _r36_bank_diodes: r36_bank_diodes.rst
 .. _r37_ring_gap: r37_ring_gap.rst
+.. _r38_skew_ends: r38_skew_ends.rst
