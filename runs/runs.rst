@@ -191,6 +191,13 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 |     |                           |          |                   |         |          |        |          |     | only; every own      |
 |     |                           |          |                   |         |          |        |          |     | check passes         |
 +-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
+| r39 | `r39_empty_build`_        | bfa03a2  | GDS from an empty | +0.359  | 0        | +0.101 | 0        | 0   | r38's sources from   |
+|     |                           |          | build folder, no  |         |          |        |          |     | an empty build       |
+|     |                           |          | stop; sign-off    |         |          |        |          |     | folder: every figure |
+|     |                           |          | and hand-off      |         |          |        |          |     | equals r38's;        |
+|     |                           |          |                   |         |          |        |          |     | SIGNOFF OPEN on      |
+|     |                           |          |                   |         |          |        |          |     | pending rows only    |
++-----+---------------------------+----------+-------------------+---------+----------+--------+----------+-----+----------------------+
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_scan_placement: r02_scan_placement.rst
@@ -215,3 +222,4 @@ otherwise; hold is at fast_1p32V_m40C unless marked. A dash means the stage did 
 .. _r36_bank_diodes: r36_bank_diodes.rst
 .. _r37_ring_gap: r37_ring_gap.rst
 .. _r38_skew_ends: r38_skew_ends.rst
+.. _r39_empty_build: r39_empty_build.rst

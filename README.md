@@ -9,18 +9,17 @@ stages, commit 5d028d4). After release 1.1, ten defects of the RTL and one of th
 found at the chip's pins, were mended (section "Mends after release 1.1"), and the synthesized netlist leaves out ABC's buffers, so that it meets
 sign-off's size check of 48,000 cells (1.5 times the plan of 32,000).
 
-**The design is not signed off.** The layout of record is run r38 (runs/r38_skew_ends.rst): the
-layout of r37 (runs/r37_ring_gap.rst, the flow of commit 264b264 from an empty build folder) from the
-skew stage on, made by `make signoff FLOW_THREADS=14 THREADS=14` in a clean clone of commit bfa03a2
-with r37's build folder, so that only the skew stage and the stages after it ran again. The skew stage
-of commit 1f65fe7 works both ends of each clock domain in every round. The command's verdict line is
+**The design is not signed off.** The layout of record is run r39 (runs/r39_empty_build.rst): `make
+signoff FLOW_THREADS=14 THREADS=14` in a clean clone of commit bfa03a2 with an empty build folder,
+which went from synthesis to the GDS with no stop. Its skew stage, of commit 1f65fe7, works both ends
+of each clock domain in every round. Its sign-off figures equal those of r38 (runs/r38_skew_ends.rst,
+the same sources from r37's sized database), figure for figure. The command's verdict line is
 **SIGNOFF OPEN**: 27 checks pass, and two are open only on items of the pending list (the
 bidirectional pads' load and the command's top-layer count, a `tool:` row). Every own check passes,
-`make signoff` ends without error, and `make handoff` passes with 16 views. The timed scan and BIST
-simulations and the layout checks' bad inputs were cut off on r38 when its machine was replaced, and
-its build folder went with it; they last passed on r37. `runs/signoff.csv` is r38's record.
+`make signoff` ends without error, `make handoff` passes with 16 views, and the timed scan and BIST
+simulations pass. `runs/signoff.csv` is r39's record.
 
-![Routed layout of run r38](runs/route_r38.png)
+![Routed layout of run r39](runs/route_r39.png)
 
 ## Release 1.1
 
@@ -66,38 +65,37 @@ after a termination on the data phase that the bridge meant as its last, so ever
 ## Targets
 
 The table gives each target of the requirements with the figure measured on the final layout of run
-r38 (runs/r38_skew_ends.rst: r37's databases from the flow of commit 264b264 up to the second sizing
-stage, the skew stage and the stages after it from commit 1f65fe7, and sign-off at bfa03a2) unless
-another run or commit is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
+r39 (runs/r39_empty_build.rst: the flow and sign-off of commit bfa03a2 from an empty build folder)
+unless another run or commit is named. Timing is sign-off's, with extracted parasitics, 5% derates and the
 specification's uncertainties; setup at slow_1p08V_125C, hold at fast_1p32V_m40C unless marked.
 
 | Target | Specification | Measured | Status | Run, commit |
 |---|---|---|---|---|
-| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst `core_clk` path +0.359 ns (`u_buf_mgr.pwu_head_count` to `u_tlp_tx.state`), worst FIFO word path +0.161 ns under its 8 ns bound (`u_fifo_c2p_rd` to `u_pcix_if.ad_out[31]`, func, shift and bist) | met | r38, 1f65fe7 |
-| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.101 ns at fast, from `u_tlp_rx.r1_word[34]` into the scan input of `u_tlp_rx.h_has_data` (func, shift and bist) | met | r38, 1f65fe7 |
-| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.162 ns (`pcix_perr_n`); a delay cell at the pad input of `pcix_par` from `flow/port_hold.tcl`, none from the port stage | met | r38, 1f65fe7 |
-| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off, 0.396 ns at slow); port group 2.744 to 3.122 ns at slow (own check) | met | r38, 1f65fe7 |
-| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.166 ns and hold +0.316 ns at slow, +0.192 and +0.522 ns at typical, +0.254 and +0.681 ns at fast | met | r38, 1f65fe7 |
-| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 119.9 ps at typical (none over 150 ps); `core_clk` register arrival 2.600 to 2.993 ns at slow, skew 0.393 ns at slow (the skew stage read 0.396 ns on its own extraction), 0.258 ns at typical, 0.189 ns at fast; `lnk_rx_clk` skew 0.367, 0.347 and 0.458 ns; port groups within 0.38 ns at every corner; bank offset 0.15 to 0.37 ns, banks early by design (own check, sign-off's extraction) | met | r38, 1f65fe7 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r38, 1f65fe7 |
-| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.161 ns, shift hold +0.101 ns | met | r38, 1f65fe7 |
-| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,250 cells; zero-delay shift of 5,351 bits passes; SDF shift and capture at slow and fast pass (5,350 flush and 12,841 captured bits) with no timing-check message (r37's final netlist; not run on r38) | met | r38, 1f65fe7; SDF r37, 264b264 |
-| Memory BIST | March C- over twelve banks from the configuration register | zero-delay run 41.8 us; with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone (r37's final netlist; not run on r38) | met | r38, 1f65fe7; SDF r37, 264b264 |
-| Starting core utilization | 52% | 52.3% at the floorplan, 63.8% final | met | r38, 1f65fe7 |
-| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r38, 1f65fe7 |
-| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 64,285 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r38, 1f65fe7 |
-| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.55%, VSS 0.45% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r38, 1f65fe7 |
-| Current density | under 70% of the technology LEF's limit | 27.1% of the LEF limit at worst (Metal1) | met | r38, 1f65fe7 |
-| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 141.7 um of one | met | r38, 1f65fe7 |
-| Decaps | one in every row gap that holds one | 24,885 of 24,885 row gaps wide enough hold one | met | r38, 1f65fe7 |
-| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule aim at a 0.35 ns setup margin for it, which the `core_clk` paths keep and the FIFO word paths do not (+0.161 ns). Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.359 ns) keeps about 0.04 ns and the worst FIFO word path (+0.161 ns) about 0.04 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r38, 1f65fe7 |
-| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, the antenna check, and the own deck `scripts/check_tm2_wide_space.drc` for the kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50.0 um), which the kit's deck leaves unmarked: the core rings now stand 5.0 um apart, where r36's 2.0 um gap broke it at (2234.16, 340.32) and (2234.16, 1750.02) um (`gorse_pxb:drc:rule/TM2.bR`); the own check passes on r37's GDS (4,775 TopMetal2 polygons) and marks both places on its bad input. The kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. The stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs in r38, the same as in r37, at cumulative ratios of 200.7 (an input of the clock gate of `u_fifo_p2c_hdr.gen_storage[0]`) and 201.1 (`u_seq_table.live[13]`), under the 220 that the notes let stand, and no gate in a bank (r36: 200.5 and 200.4). Each bank input pin that logic drives gets a diode in front of it before global routing (`flow/bank_diodes.tcl`); in r36's final layout 2,094 of the 2,604 kept one within 40 um, and the other 510 were driven by a buffer or gate that repair put on the net later (not counted on r37 or r38) | met | r38, 1f65fe7 |
-| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r38, 1f65fe7 |
-| Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r38, 1f65fe7 |
-| Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r38, 1f65fe7; r32 at 244a822 |
-| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r38, 1f65fe7 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 21 extra runs (BIST fault, scan mode and 19 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.48% of lines, 97.55% of branches | met | r38, bfa03a2 (and CI at bfa03a2) |
-| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r38, 1f65fe7 |
+| Core clock, setup at slow | 117.5 MHz (8.51 ns), 5% OCV, 0.25 ns uncertainty | met in every mode; worst `core_clk` path +0.359 ns (`u_buf_mgr.pwu_head_count` to `u_tlp_tx.state`), worst FIFO word path +0.161 ns under its 8 ns bound (`u_fifo_c2p_rd` to `u_pcix_if.ad_out[31]`, func, shift and bist) | met | r39, bfa03a2 |
+| Hold at fast and slow, every mode | 50 ps uncertainty | met at every mode and corner; worst +0.101 ns at fast, from `u_tlp_rx.r1_word[34]` into the scan input of `u_tlp_rx.h_has_data` (func, shift and bist) | met | r39, bfa03a2 |
+| PCI-X port budgets | inputs valid 9 ns after the clock, 2 ns hold; outputs 12 ns into 10 pF | met at every corner; worst output hold +0.162 ns (`pcix_perr_n`); a delay cell at the pad input of `pcix_par` from `flow/port_hold.tcl`, none from the port stage | met | r39, bfa03a2 |
+| Link receive window | ±2.5 ns around each forwarded edge | met; receive registers within 0.6 ns of the link domain's mean (sign-off, 0.396 ns at slow); port group 2.744 to 3.122 ns at slow (own check) | met | r39, bfa03a2 |
+| Link transmit window | data within ±1.5 ns of `lnk_tx_clk`, 0.6 ns uncertainty | met with one delay cell ahead of the clock's pad driver: setup +0.166 ns and hold +0.316 ns at slow, +0.192 and +0.522 ns at typical, +0.254 and +0.681 ns at fast | met | r39, bfa03a2 |
+| Clock trees | specification 7.4: insertion 3.6 ns at slow, skew 0.5 ns, slew 150 ps at typical, port groups within 0.6 ns | clock pin slew 119.9 ps at typical (none over 150 ps); `core_clk` register arrival 2.600 to 2.993 ns at slow, skew 0.393 ns at slow (the skew stage read 0.396 ns on its own extraction), 0.258 ns at typical, 0.189 ns at fast; `lnk_rx_clk` skew 0.367, 0.347 and 0.458 ns; port groups within 0.38 ns at every corner; bank offset 0.15 to 0.37 ns, banks early by design (own check, sign-off's extraction) | met | r39, bfa03a2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met, bank input pins included; the bidirectional pads see 10.39 pF at slow against their 10 pF tables (about 0.04 ns more delay by extrapolation) | open | r39, bfa03a2 |
+| Modes | func, scan shift at 25 MHz, memory BIST | all three timed at every corner; shift setup +0.161 ns, shift hold +0.101 ns | met | r39, bfa03a2 |
+| Scan | full scan, eight chains on PCI-X pads under test mode | 8 chains, longest 2,250 cells; zero-delay shift of 5,351 bits passes; SDF shift and capture at slow and fast pass (5,350 flush and 12,841 captured bits) with no timing-check message | met | r39, bfa03a2 |
+| Memory BIST | March C- over twelve banks from the configuration register | zero-delay run 41.8 us; with SDF at slow and fast 43.9 us, no timing-check message, and a forced fault in bank hsc2 at slow reported for that bank alone | met | r39, bfa03a2 |
+| Starting core utilization | 52% | 52.3% at the floorplan, 63.8% final | met | r39, bfa03a2 |
+| Die outline | at most 9,341,000 um2 (goal) | 4468.32 x 2090.34 um, 9,340,308 um2 | met | r39, bfa03a2 |
+| Layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | signals on Metal2 to Metal5 (`scripts/check_top_layer.py`: 64,285 routed signal nets); sign-off's item counts the bond pads' pins, a `tool:` row | met by own check | r39, bfa03a2 |
+| Static IR drop | 2% per rail at 1.25 times the workload's power | VDD 0.55%, VSS 0.45% at the workload's power, against 1.6% there (2% at 1.25 times) | met | r39, bfa03a2 |
+| Current density | under 70% of the technology LEF's limit | 27.1% of the LEF limit at worst (Metal1) | met | r39, bfa03a2 |
+| Spare cells | groups of gates and scan flops within 150 um of every instance | 134 groups, every instance within 141.7 um of one | met | r39, bfa03a2 |
+| Decaps | one in every row gap that holds one | 24,885 of 24,885 row gaps wide enough hold one | met | r39, bfa03a2 |
+| Fill | in the GDS; timing and IR closed on its extraction | sign-off's extraction does not see fill; the sizing stage and the skew stage's setup rule aim at a 0.35 ns setup margin for it, which the `core_clk` paths keep and the FIFO word paths do not (+0.161 ns). Grounded fill costs `core_clk` paths about 0.32 ns and the FIFO word paths about 0.12 ns at the slow corner's scale (specification 8.5), so the worst `core_clk` path (+0.359 ns) keeps about 0.04 ns and the worst FIFO word path (+0.161 ns) about 0.04 ns. The estimate comes from r17's layout and leaves out the pad ring's fill and the gap fill | met by margin on an estimate | r39, bfa03a2 |
+| DRC | clean, density and antennas included, no waiver | clean: density, front, back and wells decks, the antenna check, and the own deck `scripts/check_tm2_wide_space.drc` for the kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50.0 um), which the kit's deck leaves unmarked: the core rings now stand 5.0 um apart, where r36's 2.0 um gap broke it at (2234.16, 340.32) and (2234.16, 1750.02) um (`gorse_pxb:drc:rule/TM2.bR`); the own check passes on r39's GDS (4,775 TopMetal2 polygons) and marks both places on its bad input. The kit's extra rule decks not run (as the command's release leaves them out over 10,000 cells); recommended Pad.fR markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted. The stricter copy of the kit's antenna deck that the command's closing notes give, which counts a driver or diode only from the metal level where it joins the gate, marks two standard-cell gate pairs in r39, the same as in r37 and r38, at cumulative ratios of 200.7 (an input of the clock gate of `u_fifo_p2c_hdr.gen_storage[0]`) and 201.1 (`u_seq_table.live[13]`), under the 220 that the notes let stand, and no gate in a bank (r36: 200.5 and 200.4). Each bank input pin that logic drives gets a diode in front of it before global routing (`flow/bank_diodes.tcl`); in r36's final layout 2,094 of the 2,604 kept one within 40 um, and the other 510 were driven by a buffer or gate that repair put on the net later (not counted on r37 to r39) | met | r39, bfa03a2 |
+| LVS | clean, no waiver | clean (25 of 25 items; the banks, bond pads and I/O cells are black boxes) | met | r39, bfa03a2 |
+| Power | measured on the sustained workload | 181.1 mW at typical on the sustained workload | recorded | r39, bfa03a2 |
+| Cells | about 32,000 (`OUTSTANDING` 16 to 32); sign-off's size check allows 1.5 times the plan, 48,000 | 42,619 cells in the synthesized netlist by sign-off's count (size check: PASS), which leaves out ABC's 8,372 buffers as `flow/synth_clean.tcl` strips them; r32's netlist, written with them, held 50,419 | size check met; 33% over the plan | r39, bfa03a2; r32 at 244a822 |
+| Sustained DMA payload | at least 150 MB/s | 173.4 MB/s (`test=workload`) | met | r39, bfa03a2 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants caught; 90% of lines and branches | 15 of 15 bench items; with the 21 extra runs (BIST fault, scan mode and 19 directed cases) 96.7% and 95.0% of mutants caught (two survivors, listed in `signoff/pending`; `make formal` proves that the `sram_bank` one changes no output; 90.0% of all by the bench's own runs alone) and 98.48% of lines, 97.55% of branches | met | r39, bfa03a2 (and CI at d62d765) |
+| Netlist simulations | bench on the final netlist; four-state reset check | bench passes on the synthesized and final netlists (20 of 20); four-state reset check passes (352 samples) | met | r39, bfa03a2 |
 
 ## Status
 
@@ -112,28 +110,22 @@ input pins and antenna repair, decaps, core rings 5.0 um apart for the kit's Top
 Liberty models loaded back) with the timed scan and BIST simulations of the final netlist, and the
 generated pad list; the port stage for outputs short of hold and clock pins over their slew. At the RTL
 level, the eleven mends after release 1.1 with their bench runs, the status proof and the pointer-bound
-check. In r38 every sign-off check passes but the two items listed below, and every own check passes.
+check. In r39 every sign-off check passes but the two items listed below, and every own check passes.
 
 Open:
 
-- A layout from an empty build folder with no stop. r37 started from an empty build folder and its ECO
-  stage stopped four times, on two faults of the flow after a failed antenna legalization in the route
-  stage (cells left FIRM, mended at ceea895; a gap in the diode names that crashed `repair_antennas`,
-  mended at 264b264), each time resumed from the first changed stage; r35 stopped once at the port stage
-  (mended at cf543e3). r38 ran only the skew stage and the stages after it. No release was tagged.
-- On r38's layout, `make handoff-sims` (scan and BIST with SDF) and `make layout-cases` were started
-  and cut off when the machine was replaced, and the build folder was lost; both last passed on r37.
-  The skew stage's bad input passed on r37's sized database, run alone.
+- No release was tagged. r39 is the first layout from an empty build folder with no stop; r37's
+  stopped four times, on two faults of the flow mended at ceea895 and 264b264.
 - The ECO stage's `flow/port_hold.tcl` finds a pad by its instance name and so cannot give a delay cell
   to an output of a bus (`pcix_cbe_n[3]` in r33). The port stage catches such outputs later. The ECO
   stage was left as it is.
 
-Open, each in `signoff/pending` with its figure and cause (r38's figures):
+Open, each in `signoff/pending` with its figure and cause (r39's figures):
 
 - The bidirectional pads' 10.39 pF against their 10 pF tables (a limit of the kit's characterization);
   extrapolated from the tables, the pads' output arc gains about 0.04 ns of delay at 10.39 pF.
 - The routing top-layer item is a fault of the sign-off command, which counts the bond pads' own pins
-  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r38, last in r38 after
+  on TopMetal2 (`tool:` row, retried with signoff 1.6d on the layouts of r17 to r39, last in r39 after
   the command's closing notes were corrected again); `scripts/check_top_layer.py` stands in for it and
   passes.
 - Two surviving mutants of the draw (both bars met): `make formal` proves by k-induction that the
@@ -163,14 +155,16 @@ checks that rule; it has been seen to fail on its bad input when run alone and b
 not through the command's DRC, and it marks each space from both sides. The FIFO word paths keep less
 than the 0.35 ns setup margin for fill that the sizing stages aim at (+0.161 ns, about 0.04 ns by the
 fill estimate). The skew stage judges its window on its own extraction, which read `core_clk`'s
-latest register 0.041 ns earlier than sign-off in r37 and 0.001 ns later in r38; its window keeps
+latest register 0.041 ns earlier than sign-off in r37 and 0.001 ns later in r38 and r39; its window keeps
 0.1 ns of the specification's 0.5 ns for that. Its bad input (`tests/cases/layout/skew_late_leaf.sh`)
 runs only in `make layout-cases`, on the sized database of the build folder. The repair stages after
 global route can split a bank input net from its diode, and no flow stage adds one again; only the
 stricter deck, run by hand, judges those nets. The synthesized cell
-count is 33% over the plan of about 32,000, within sign-off's size check. The flow is not
-exact from run to run at 14 threads (detailed placement's orientation of a few flip-flops differs), and
-its time varies with the number of antenna rounds, each of which routes again and checks the whole
+count is 33% over the plan of about 32,000, within sign-off's size check. The flow has not
+been exact from run to run at 14 threads in earlier runs (detailed placement's orientation of a few
+flip-flops differed); r39 repeated r38's skew report and sign-off figures digit for digit, but no
+database of r37 or r38 was left to compare with its own. The flow's time varies
+with the number of antenna rounds, each of which routes again and checks the whole
 design (about 25 minutes each in r32's first sizing stage).
 
 Five possible defects found by reading the interface documents each have a directed bench run since
@@ -229,7 +223,10 @@ command 45 minutes (DRC 2,350 s). In r37, from an empty build folder, synthesis 
 minutes, detailed route 26, the ECO 37, the two sizing stages 19 and 10, the skew stage 12 and the stages
 after it to the GDS 5; its sign-off command took 49 minutes (DRC 2,024 s). In r38 the skew stage took 12
 minutes and the stages after it to the GDS 10, and the sign-off command 47 minutes (DRC 2,832 s) beside
-CI and the stricter antenna deck. The stricter antenna deck of the DRC row takes about 30 minutes, by
+CI and the stricter antenna deck. r39, from an empty build folder, took 5 hours 5 minutes to the GDS
+(synthesis to global route 33 minutes, detailed route 60, the ECO 92, the sizing stages 53 and 25, the
+skew stage 26, the rest 11), and its sign-off command 69 minutes (DRC 4,134 s) beside the timed
+simulations and the stricter antenna deck. The stricter antenna deck of the DRC row takes about 30 minutes alone (56 beside r39's sign-off), by
 hand, as the command's closing notes give it. A whole `make signoff` from an empty build folder took 7 hours 33
 minutes at `FLOW_THREADS=14 THREADS=14` in r32 (the flow 6 hours 16 minutes, with the ECO at 110 minutes and the first sizing stage
 at 99, then sign-off 76 and the layout checks 2), and 5 hours 50 minutes in r27: the flow 4 hours 1 minute (detailed route 72 minutes, the ECO 88), the sign-off
